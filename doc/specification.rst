@@ -1,0 +1,274 @@
+Fenugreek-PCU specification
+===========================
+
+Fenugreek-PCU is the four-channel defect patch capture block of a wafer
+inspector, built in IHP SG13G2 for 115 MHz. The top level,
+``fenugreek_pcu``, places one hardened channel partition, ``pcu_chan``,
+four times (``u_chan0`` to ``u_chan3``). Each partition buffers its
+channel's pixel stream, reads it back at a programmed offset so that all
+channels see the same wafer point, and flags pixels whose horizontal
+high-pass magnitude exceeds a threshold. The top merges the flags of the
+four channels into one record per defect event, waits until the event's
+8 x 8 window has arrived, cuts the window from all four line buffers and
+sends it as a 33-word packet. Ports, registers and the packet format are in
+`Fenugreek-PCU interface`.
+
+Alignment
+---------
+
+Capture numbers the words of each channel from raw word 0 at the capture
+start, so raw pixel ``m = 8n + i`` is pixel ``i`` of raw word ``n``, in raw
+line ``m / 1024`` at raw position ``m % 1024``. Channel ``c`` has a line
+offset ``lo_c`` (0 to 7) and a pixel offset ``po_c`` (0 to 1023), and
+``P_c = 1024 * lo_c + po_c``. Raw pixel ``m`` of channel ``c`` stands at
+aligned pixel ``a = m + P_c``, which is pixel ``x = a % 1024`` of aligned
+line ``L = a / 1024``. Aligned coordinates are the same wafer point in all
+four channels.
+
+Aligned pixels ``x < po_c`` of line ``L`` come from raw line ``L - lo_c - 1``
+and the others from raw line ``L - lo_c``. Aligned line ``L`` of channel
+``c`` holds only captured pixels when ``L >= F_c``, with
+``F_c = lo_c + 1`` if ``po_c > 0`` and ``F_c = lo_c`` otherwise. The first
+merged line is ``F = max(F_0, F_1, F_2, F_3)``; the merge treats every
+earlier line as unflagged, and every window starts at ``F`` or later.
+
+The read delay of channel ``c`` is ``D_c = 16 + 128 * lo_c + po_c / 8``
+words (integer division). The fixed 16 words let a word be written well
+before it is read back. ``D_max`` is the largest of the four.
+
+High-pass filter
+----------------
+
+Pixel ``x`` of aligned line ``L`` in channel ``c`` can be flagged only if
+``L >= lo_c`` and ``x >= po_c``. It then comes from raw line
+``r = L - lo_c`` at raw position ``q = x - po_c``. With ``v(k)`` the pixel of
+raw line ``r`` at position ``clamp(k, 0, 1023)``, the filter is::
+
+    h = 6 v(q) - 2 v(q-1) - 2 v(q+1) - v(q-2) - v(q+2)
+
+and its magnitude ``|h|`` (0 to 1530, 11 bits). The clamp repeats the edge
+pixel of the raw line, so the filter never mixes two raw lines. The pixel
+is flagged when ``|h| > T``, where ``T`` is the channel's active threshold.
+Pixels below ``po_c`` come from the previous raw line and are never
+flagged.
+
+Each channel's active threshold is loaded from its ``THRESHOLD<c>``
+register at every aligned line boundary, at the same line in all channels.
+
+Flags per word
+~~~~~~~~~~~~~~
+
+For aligned word ``k`` (line ``L = k / 128``, group ``g = k % 128``,
+pixels ``8g`` to ``8g + 7``) a partition gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ``flag_sol``
+     - 1 when ``g = 0``
+   * - ``flag_mask[i]``
+     - pixel ``8g + i`` is flagged
+   * - ``flag_amp``
+     - largest ``|h|`` among the flagged pixels, 0 if none
+   * - ``flag_index``
+     - ``i`` of that pixel, the lowest on a tie, 0 if none
+
+Record merge
+------------
+
+The top works on column groups. In aligned line ``L >= F``, group ``g`` is
+flagged when any channel flags any of its pixels. Its candidate peak is the
+best, by the order below, of ``(flag_amp, L, 8g + flag_index)`` over the
+channels whose mask is not 0.
+
+A record holds a peak ``(amplitude, peak_line, peak_x)`` and, while it is
+open, its extent ``[s, e]`` in the line last merged: the first group of
+its first run in that line to the last group of its last run. Of two peaks
+the better one has the larger amplitude; on equal amplitude the smaller
+``peak_line``, then the smaller ``peak_x``. Line numbers are compared as
+16-bit values. A record's window line is ``peak_line - 3``, but not less
+than ``F``, fixed when the peak is set; its window pixel is
+``clamp(peak_x - 3, 0, 1016)``.
+
+A run is a maximal sequence of flagged groups in one line. The records
+written in line ``L - 1`` cover disjoint extents ``[a, b]``, separated by
+at least one group. A run ``[s, e]`` of line ``L`` touches such a record
+when ``a <= e + 1`` and ``b >= s - 1``.
+
+The runs of line ``L`` are taken from left to right, with at most one
+record open at a time:
+
+1. If a record is open and the run touches the rightmost previous-line
+   record that the open record has absorbed, the run joins the open
+   record. Every other previous-line record that the run touches is
+   absorbed too.
+2. Otherwise the open record, if any, is closed for the line, and a new
+   record is opened from the run. It absorbs every previous-line record
+   that the run touches.
+
+Joining or absorbing keeps the better peak. A record opened from a run
+that touches nothing starts with the run's best candidate.
+
+A record closed for line ``L`` is released to the pending table if
+``L - peak_line >= 3``. Otherwise it is written with its extent in line
+``L`` and is seen by line ``L + 1``. A previous-line record that no run of
+line ``L`` touches is released. Releases are made in scan order.
+
+A record therefore leaves the merge no later than when it is written in
+line ``peak_line + 3``, before its window's last line arrives. Flags of the
+same event in later lines open a new record, which gives its own packet.
+
+Pending table and deadline
+--------------------------
+
+The pending table holds up to ``PENDING_ENTRIES`` released records (16 in
+this build, 8 to 24 allowed). A record released while the table is full is
+dropped and counted. ``K`` is the number of aligned words that the merge
+has taken since the capture start. A record with window ``(WL, WX)`` is
+complete when ``K > 128 * (WL + 7) + (WX + 7) / 8``, and its deadline is::
+
+    K_dead = 128 * WL + WX / 8 + 2048 - D_max - 48
+
+The cut engine starts the complete record that was released first, if the
+patch FIFO has room for a whole packet and ``K <= K_dead``. A record with
+``K > K_dead`` that has not started is dropped and counted in that cycle.
+All comparisons are modulo 2^23, with ``K`` and the bounds less than 2^22
+apart.
+
+The 48-word margin covers the latency from a partition's write pointer to
+``K`` (at most 24 words) and from the cut request to the last read of the
+window's first line (at most 16 cycles); the derivation is in the line
+buffer budget below. At the largest offsets (``D_max = 1039``) a record has
+64 words from completion to its deadline, which covers the cut in progress
+and one more.
+
+Cut and packet
+--------------
+
+A cut writes the header, then sends eight line requests, one every four
+cycles, to all four partitions: line ``(WL + l) % 16`` and pixel ``WX``,
+``l = 0`` to 7. Each partition returns its 64-bit row a fixed number of
+cycles later, and the top writes the four rows, channel 0 first, into the
+patch FIFO. A packet is 33 FIFO writes; cuts follow back to back, so one
+packet every 33 cycles is cut while records wait.
+
+The patch FIFO holds 512 words. A packet becomes visible to the link only
+when its last word is written; a capture restart or stop discards a packet
+that is still being written, and its record counts as dropped.
+
+Partition interface
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - group clock; reset, asserted asynchronously, released in step with
+       the other partitions
+   * - ``pix_valid``, ``pix_sol``, ``pix_data[63:0]``
+     - in
+     - the channel's pixel port, straight from the block's ports
+   * - ``cfg_enable``
+     - in
+     - capture run signal from the top
+   * - ``cfg_line_offset[2:0]``, ``cfg_pixel_offset[9:0]``
+     - in
+     - offsets, taken when ``cfg_enable`` rises
+   * - ``cfg_threshold[10:0]``
+     - in
+     - threshold, taken at each aligned line boundary
+   * - ``flag_valid``, ``flag_sol``, ``flag_mask[7:0]``, ``flag_amp[10:0]``,
+       ``flag_index[2:0]``
+     - out
+     - one flag word per aligned word, from a register
+   * - ``cut_valid``, ``cut_line[3:0]``, ``cut_x[9:0]``
+     - in
+     - row request in aligned coordinates (line modulo 16)
+   * - ``row_valid``, ``row_data[63:0]``
+     - out
+     - requested row, from a register, exactly 6 cycles after
+       ``cut_valid``
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, in, out
+     - registered scan enable from the top; test mode; chains
+
+Capture timing. A word presented on ``pix_*`` at cycle ``t`` is captured
+if it is valid and ``cfg_enable`` is high at cycle ``t + 3``. The cycle in
+which ``cfg_enable`` is first high after being low is the capture start: the
+word of cycle ``t - 3`` is raw word 0, the write pointer restarts at 0, the
+offsets are loaded, and flags of the previous capture are discarded. The
+top raises ``cfg_enable`` only with a common sol word, and lowers it for at
+least one cycle before a new start.
+
+Flags. Flags of aligned word ``k`` leave the partition once raw word
+``k + 16`` and the few words after it that the filter needs have been
+captured, at most 24 words after raw word ``k + 16``, and with the same
+latency in every partition. ``flag_valid`` is high only for words of the
+running capture, once for each aligned word ``k = 0, 1, 2 ...`` in order.
+
+Row reads. For a request ``(line, x)`` a partition reads raw pixels from
+``p = ((line - lo) % 16) * 1024 + x - po`` (modulo 16,384) to ``p + 7``, which
+lie in raw words ``p / 8`` and ``p / 8 + 1`` of the 2,048-word buffer, and
+returns them with pixel ``p`` in bits 7:0.
+
+Line buffer
+~~~~~~~~~~~
+
+The buffer holds 16 raw lines, 2,048 words, in four 512 x 64 SRAMs: raw
+word ``n`` is in SRAM ``n % 4`` at row ``(n / 4) % 512``. In each cycle
+every SRAM serves at most one access, by priority: the aligned-stream read
+of word ``n - D`` when raw word ``n`` is captured, then a write held from
+an earlier cycle, then a row read. A captured word is written in its
+capture cycle unless its SRAM is reading, which happens only when
+``D % 4 = 0``; it is then written in the next cycle. At full rate every
+SRAM is busy in at most two of any four cycles, so a row read waits at
+most two cycles for each of its two SRAMs, and a row is returned within the
+fixed latency. The aligned read is thus always just in time, whatever the
+offsets and valid gaps, and the path from the SRAM read to the
+merge-table write stays within 10 cycles.
+
+Top pipeline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 1
+     - SRAM read, output register
+     - pcu_chan
+   * - 2
+     - two-word shifter
+     - pcu_chan
+   * - 3
+     - neighbour window
+     - pcu_chan
+   * - 4
+     - kernel sums
+     - pcu_chan
+   * - 5
+     - magnitude, threshold, peak select, flag output register
+     - pcu_chan
+   * - 6
+     - flag bus register
+     - top, pcu_bus_pipe
+   * - 7
+     - channel combine
+     - top, pcu_merge
+   * - 8, 9
+     - run merge, join with previous-line record
+     - top, pcu_merge
+   * - 10
+     - merge-table write
+     - top, pcu_merge
+
+The table counts cycles at full rate. The neighbour window of word ``k``
+needs the first two pixels of word ``k + 1``, which is one stage behind.
