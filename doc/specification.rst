@@ -272,3 +272,155 @@ Top pipeline
 
 The table counts cycles at full rate. The neighbour window of word ``k``
 needs the first two pixels of word ``k + 1``, which is one stage behind.
+
+Line buffer budget
+------------------
+
+A raw word ``w`` is overwritten when raw word ``w + 2048`` is written. For
+a window ``(WL, WX)`` the oldest word that channel ``c`` reads is::
+
+    w0 = 128 * (WL - lo_c) + floor((WX - po_c) / 8)
+       >= 128 * WL + WX / 8 - (D_c - 16) - 1
+
+When the merge has taken ``K`` aligned words, a partition has captured at
+most ``K + 16 + 24`` raw words, and a row read issued then reaches the SRAM
+within 8 more cycles. The first row read is therefore safe if
+``K + 48 <= w0 + 2047``, which the deadline ``K_dead`` guarantees for every
+channel. Later rows of the window are read every four cycles and lie 128
+words later each, so they are safe once the first is.
+
+From completion (``K = 128 * (WL + 7) + (WX + 7) / 8 + 1``) to the deadline
+a record has::
+
+    K_dead - K_complete >= 2048 - D_max - 48 - 896 - 2
+
+which is 63 words at ``D_max = 1039`` and 1,086 words at zero offsets. A
+cut takes 33 cycles, so at the largest offsets the record being cut and
+about one more can wait; at small offsets the pending table's 16 entries
+set the burst that is absorbed. A record is released no later than its
+write in line ``peak_line + 3``, before line ``WL + 7`` (at least
+``peak_line + 4``) arrives, so a release never comes after completion.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_pix``
+     - port
+     - 8.695 ns
+     - pixel datapath, both levels
+   * - ``clk_ring``
+     - port, asynchronous
+     - 40 ns
+     - ring node and the ring side of the configuration transfer
+   * - ``clk_test``
+     - port
+     - 10 ns
+     - shift clock divider only
+   * - ``clk_shift0`` to ``clk_shift4``
+     - divider in ``pcu_clock_ctrl``
+     - 50 ns, rising at 0, 10, 20, 30, 40 ns, high for 10 ns
+     - shift groups 0 to 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks of the flops
+   * - ``func``
+     - 0
+     - 0 (held)
+     - ``clk_pix`` and ``clk_ring``
+   * - ``shift``
+     - 1
+     - 1 (held)
+     - ``clk_shift<g>`` in group ``g``
+   * - ``capture``
+     - 1
+     - timed input, 20 ns after ``clk_shift4``
+     - ``clk_shift<g>`` in group ``g``
+
+Shift group ``g`` (0 to 3) holds partition ``u_chan<g>`` and the top's bus
+pipeline ``u_pipe<g>``; group 4 holds the rest of the top, the ring domain
+included. Each group's flops are clocked through a ``pcu_clock_mux`` that
+selects ``clk_pix`` (or ``clk_ring`` for the ring domain) in functional
+mode and ``clk_shift<g>`` in the test modes, so no edge clocks more than
+one group. Each partition's ``clk`` port is named ``clk_pix`` in
+functional mode and ``clk_shift`` in the test modes.
+
+The divider is five flops on ``clk_test``, not scanned. While
+``test_mode``, synchronized into ``clk_test`` by two flops, is low they are
+cleared. Once it is high, stage 0 loads the NOR of stages 0 to 3 and each
+later stage loads the one before it, so any start state becomes a single
+one circulating with period 5 within five ``clk_test`` cycles. Stage ``g``
+is ``clk_shift<g>``. The tester raises ``test_mode``, runs ``clk_test`` for
+at least 10 cycles, and then applies shift data on the first
+``clk_shift0`` rising edge.
+
+``scan_en`` is registered once, in an unscanned flop clocked by group 4's
+clock, and that register drives every scan enable and the SRAM wrappers'
+enable hold. In capture the tester changes ``scan_en`` within 20 ns after
+a ``clk_shift4`` edge; the register takes it at the next ``clk_shift4``
+edge, so group 4's last shift edge still shifts, and the new value must
+reach every group before ``clk_shift0`` rises 10 ns later. Chains run
+only within a group, two per group, ten in all.
+
+Floorplan
+---------
+
+The block is a 5:1 strip with the sensor receiver on the north and the
+patch link on the south. From west to east it holds ``u_chan0`` and
+``u_chan1`` (placed R0), the top's centre region, and ``u_chan2`` and
+``u_chan3`` (placed MY), so that each partition's interface side faces the
+centre. Plan sizes, until the outline is fixed from the synthesized area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan size
+   * - core
+     - 6,320 x 1,260 um
+   * - partition
+     - about 1,200 x 1,000 um, against the north edge
+   * - channel between the partitions of a pair
+     - at most 40 um
+   * - centre region
+     - about 1,400 um wide
+   * - south band under the partitions
+     - about 250 um high
+
+In a partition the four line-buffer SRAMs (784.48 x 191.34 um each) are
+stacked as horizontal strips against the outer side. Their pins lie on one
+long edge, so the strips face in pairs across two logic bands, and a logic
+column about 380 um wide runs on the interface side. The pixel pins are on
+the partition's north edge above that column; every other pin is on its
+south edge at the inner corner. The centre region stacks the patch-FIFO
+SRAMs at the south, next to the link pins, and the merge-table SRAMs above
+them. The south band carries the flag, request and row buses and their
+pipeline registers.
+
+Power
+-----
+
+Partitions route Metal1 to Metal5 and build their grid on Metal5
+(horizontal straps that cross the SRAMs' Metal4 supply pins) and TopMetal1
+(vertical straps, which are the partition's supply pins). The top builds
+its grid up to TopMetal1 and uses no TopMetal2, which is the chip's. The
+chip feeds five taps per rail from its TopMetal2 along the long
+centreline: one on a TopMetal1 strap of each partition, near its centre,
+and one in the centre region.
+
+The requirement of 2% static drop per rail at 1.25 times the workload's
+power is shared between the levels, since their drops add: 0.6% for the
+partition and 1.0% for the top at the workload's own power (0.75% and
+1.25% at 1.25 times). The top gets the larger share because the south
+band is fed over millimetres of Metal5 from the centre tap.

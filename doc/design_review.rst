@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through later. Each row gives the failing
+case, its severity, the fix now in the specification, and the bench run or
+flow step that covers it. Bench runs are named as in the bench's plusargs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the largest offsets (``D_max`` = 1,039) a window has about 100
+       words between its last word and the overwrite of its first. A
+       record that closed only when the next line passed it untouched, or
+       five lines below a peak on its top line, missed that deadline and
+       was dropped with an empty table.
+     - serious
+     - A record leaves the merge when it is written in line
+       ``peak_line + 3``; later flags of the event open a new record.
+     - ``offsets_max`` (ten-line scratch near pixel 20, tall event at
+       ``peak_x`` 0, five-line event peaked on its top line), exact, no
+       drop
+   * - R2
+     - Per-group partial records gave two packets for one event when a run
+       narrowed, and two cuts of one window when a run split.
+     - serious
+     - One open record in the left-to-right scan, written once per line
+       at its extent's first group; previous-line extents kept as a
+       coverage bitmap in flops, so no pointer entries are needed.
+     - ``merge_shapes`` (narrowing, splitting, U join, diagonal),
+       compared with the reference model
+   * - R3
+     - With a pixel offset the filter spanned the raw line break and
+       flagged a step between the ends of the raw line in every line.
+     - serious
+     - The filter clamps its taps to the raw line of the centre pixel;
+       aligned pixels below the pixel offset are never flagged. A patch
+       row carries the raw pixels unchanged.
+     - ``raw_break`` at pixel offsets 4 and 1023: no packet
+   * - R4
+     - After power-up or a previous capture, stale buffer rows and merge
+       entries produced phantom records.
+     - serious
+     - Aligned lines before ``F`` are unflagged, the coverage bitmap is
+       cleared at the start, windows start at ``F`` or later.
+     - ``restart_stale``, ``offsets_mixed`` (defect in line ``F``);
+       four-state simulation after reset
+   * - R5
+     - A missing first sol on one channel framed that channel one line
+       late without an error.
+     - serious
+     - Capture starts only on a common sol; any later difference counts
+       and restarts all four channels.
+     - ``framing``
+   * - R6
+     - An offset write while records waited moved one channel's window
+       into rewritten rows; a ring reset alone left the pixel copy
+       running on stale values.
+     - serious
+     - Offsets apply only at a capture start; a stop request is latched;
+       after a ring reset the reset values are sent and capture stops at a
+       line boundary; the held word of the transfer has no reset.
+     - ``config_traffic``, ``resets``
+   * - R7
+     - ``scan_en`` held constant in capture mode cannot be timed, and the
+       switch from shift to capture must reach every group within 10 ns.
+     - serious
+     - ``scan_en`` is registered once on ``clk_shift4`` with the scan
+       ports' 20 ns input delay and distributed from that register; only
+       ``test_mode`` is held in capture.
+     - capture-mode timing at both corners (sign-off); scan shift
+       simulation
+   * - R8
+     - A two-cycle FIFO read with only two holding registers ran the link
+       at half rate (66 cycles a packet).
+     - serious
+     - Capture register and a four-word prefetch buffer with credits;
+       ``patch_ready`` reaches only its enables.
+     - ``workload`` (``patch_cycles``, goal 33), ``link_backpressure``
+   * - R9
+     - The top's cells in the south band are fed east-west on Metal5 over
+       millimetres; the band under ``u_chan1`` needs about 330 tracks.
+     - serious
+     - IR limits split 0.6% (partition) and 1.0% (top) at the workload's
+       power; the band grid joins each partition's TopMetal1 straps; band
+       about 250 um high.
+     - sign-off ``ir`` at both levels; top global route congestion map
+   * - R10
+     - Counted from the SRAM access, the merge-table write came 11 to 14
+       cycles later.
+     - minor
+     - Per-SRAM priority with the aligned read first keeps every aligned
+       read just in time; 10 cycles from the SRAM read to the merge-table
+       write.
+     - assertion on the partition's flag latency; stage table in the
+       specification
+   * - R11
+     - The unscanned one-hot divider could start with no bit or two bits
+       set.
+     - minor
+     - Self-correcting ring (stage 0 loads the NOR of stages 0 to 3),
+       started by ``test_mode`` synchronized into ``clk_test``.
+     - scan shift simulation from a random divider state (not yet run)
+   * - R12
+     - Reset pipeline flops in the chains cleared partitions during
+       shift.
+     - minor
+     - Every reset is held inactive at its point of use in the test modes.
+     - scan shift simulation through every chain (not yet run)
+   * - R13
+     - 6.0 x 1.2 mm was above 53% utilization.
+     - minor
+     - Plan outline 6.32 x 1.26 mm, utilization measured flat.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At the largest offsets a scratch peaked in one group moved left
+       one group per line; in line ``peak_line + 4`` the record was open
+       only left of its window and was written back, so the release point
+       beyond the window was never reached while it was open, and the
+       patch was dropped.
+     - serious
+     - Release at the write in line ``peak_line + 3`` (the same fix as
+       R1); the pending table waits for the window.
+     - ``offsets_max`` (scratch moving left)
+   * - S2
+     - A fixed four-cycle slot wheel suits one value of ``D % 4``; other
+       offsets read words early and buffer them, breaking the 10-cycle
+       latency.
+     - serious
+     - Per-SRAM priority each cycle (aligned read, held write, row read),
+       so the aligned read is always just in time; a write colliding with
+       the aligned read (only when ``D % 4 = 0``) waits one cycle.
+     - partition latency assertion; ``offsets_mixed``, ``valid_gaps``
+   * - S3
+     - A record spanning all 128 groups of line ``L`` is written after
+       line ``L + 1`` has read its entry ahead of the flags.
+     - serious
+     - The open record and writes in flight are forwarded to previous-line
+       reads of the same entry, including reads already issued; a read
+       and write of one entry are never issued together.
+     - ``merge_shapes`` (scratch over all 128 groups, next line without
+       a gap)
+   * - S4
+     - Records pending across a framing restart were cut from rows of
+       another wafer position.
+     - serious
+     - Every restart drops and counts the pending records and the cut in
+       progress; the partly written packet is discarded from the FIFO.
+     - ``framing``
+   * - S5
+     - A 2 ns outside delay on ``scan_en`` was below the scan ports' 20 ns
+       budget; a tester at 20 ns would switch groups in different shift
+       periods.
+     - serious
+     - ``scan_en`` registered once on ``clk_shift4`` with a 20 ns input
+       delay (as R7).
+     - capture-mode timing (sign-off)
+   * - S6
+     - Clearing and setting the enable within one line had no defined
+       result and could load offsets in mid-line.
+     - serious
+     - A cleared enable is latched as a stop request that a later set
+       cannot cancel; the stop completes and flushes before the next
+       start loads the offsets.
+     - ``config_traffic``

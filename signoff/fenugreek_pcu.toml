@@ -1,0 +1,39 @@
+include = "signoff/fenugreek_pcu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fenugreek_pcu/1_synth.v"
+odb = "build/fenugreek_pcu/6_final.odb"
+gds = "build/fenugreek_pcu/6_final.gds"
+
+[[macro]]
+name = "pcu_chan"
+lef = "build/pcu_chan/pcu_chan.lef"
+gds = "build/pcu_chan/6_final.gds"
+lib = { slow = "build/pcu_chan/pcu_chan_slow.lib", typical = "build/pcu_chan/pcu_chan_typ.lib", fast = "build/pcu_chan/pcu_chan_fast.lib" }
+report = "build/signoff/pcu_chan/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fenugreek_pcu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fenugreek_pcu.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fenugreek_pcu.capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets of the pixel and ring domains, each released through its own two-flop synchronizer"

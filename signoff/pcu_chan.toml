@@ -1,0 +1,31 @@
+include = "signoff/pcu_chan.limits.toml"
+design = "designs/pcu_chan.json"
+
+[files]
+synth = "build/pcu_chan/1_synth.v"
+odb = "build/pcu_chan/6_final.odb"
+gds = "build/pcu_chan/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcu_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcu_chan.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pcu_chan.capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released in step in every partition by the top's reset pipeline"
