@@ -43,9 +43,10 @@ Plan review
      - With a pixel offset the filter spanned the raw line break and
        flagged a step between the ends of the raw line in every line.
      - serious
-     - The filter clamps its taps to the raw line of the centre pixel;
-       aligned pixels below the pixel offset are never flagged. A patch
-       row carries the raw pixels unchanged.
+     - The filter clamps its taps to the raw line of the centre pixel,
+       repeating the edge pixel on both sides of the break. A patch row
+       carries the raw pixels unchanged. (The plan also left every pixel
+       below the pixel offset unflagged; see P1.)
      - ``raw_break`` at pixel offsets 4 and 1023: no packet
    * - R4
      - After power-up or a previous capture, stale buffer rows and merge
@@ -186,3 +187,28 @@ Second review
        cannot cancel; the stop completes and flushes before the next
        start loads the offsets.
      - ``config_traffic``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's fix for R3 left every aligned pixel below the pixel offset
+       unflagged. At ``pixel_offset`` 1023 a channel then flagged only
+       aligned pixel 1023, and defects in the rest of its field were lost,
+       although those pixels are captured wafer data that the alignment
+       places correctly.
+     - serious
+     - Pixels below the pixel offset are filtered within their own raw
+       line (the previous one) and flagged like any other; only pixels of
+       raw lines before the capture start are never flagged.
+     - ``offsets_max`` (scratch near pixel 20 at ``pixel_offset`` 1023),
+       ``raw_break``

@@ -39,18 +39,18 @@ before it is read back. ``D_max`` is the largest of the four.
 High-pass filter
 ----------------
 
-Pixel ``x`` of aligned line ``L`` in channel ``c`` can be flagged only if
-``L >= lo_c`` and ``x >= po_c``. It then comes from raw line
-``r = L - lo_c`` at raw position ``q = x - po_c``. With ``v(k)`` the pixel of
+Pixel ``x`` of aligned line ``L`` in channel ``c`` comes from raw line
+``r = L - lo_c`` at raw position ``q = x - po_c`` if ``x >= po_c``, and
+from raw line ``r = L - lo_c - 1`` at raw position ``q = x - po_c + 1024``
+otherwise. It can be flagged only if ``r >= 0``. With ``v(k)`` the pixel of
 raw line ``r`` at position ``clamp(k, 0, 1023)``, the filter is::
 
     h = 6 v(q) - 2 v(q-1) - 2 v(q+1) - v(q-2) - v(q+2)
 
 and its magnitude ``|h|`` (0 to 1530, 11 bits). The clamp repeats the edge
-pixel of the raw line, so the filter never mixes two raw lines. The pixel
-is flagged when ``|h| > T``, where ``T`` is the channel's active threshold.
-Pixels below ``po_c`` come from the previous raw line and are never
-flagged.
+pixel of the raw line on both sides of the raw line break (at aligned pixel
+``po_c``), so the filter never mixes two raw lines. The pixel is flagged
+when ``|h| > T``, where ``T`` is the channel's active threshold.
 
 Each channel's active threshold is loaded from its ``THRESHOLD<c>``
 register at every aligned line boundary, at the same line in all channels.
