@@ -6,6 +6,13 @@ synth = "build/pcu_chan/1_synth.v"
 odb = "build/pcu_chan/6_final.odb"
 gds = "build/pcu_chan/6_final.gds"
 
+# the top's memories, simulated where the partition is tested
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pcu_chan.func.sdc"]
