@@ -123,8 +123,10 @@ same event in later lines open a new record, which gives its own packet.
 Pending table and deadline
 --------------------------
 
-The pending table holds up to ``PENDING_ENTRIES`` released records (16 in
-this build, 8 to 24 allowed). A record released while the table is full is
+The pending table holds up to ``PENDING_ENTRIES`` released records (8 to
+24 allowed). The first synthesis set it to 8: at 16 entries the table
+alone mapped to about 8,000 cells and the top to about 24,000 against a
+planned 13,000, and 8 entries bring the top nearest that figure. A record released while the table is full is
 dropped and counted. ``K`` is the number of aligned words that the merge
 has taken since the capture start. A record with window ``(WL, WX)`` is
 complete when ``K > 128 * (WL + 7) + (WX + 7) / 8``, and its deadline is::
@@ -296,7 +298,7 @@ a record has::
 
 which is 63 words at ``D_max = 1039`` and 1,086 words at zero offsets. A
 cut takes 33 cycles, so at the largest offsets the record being cut and
-about one more can wait; at small offsets the pending table's 16 entries
+about one more can wait; at small offsets the pending table's 8 entries
 set the burst that is absorbed. A record is released no later than its
 write in line ``peak_line + 3``, before line ``WL + 7`` (at least
 ``peak_line + 4``) arrives, so a release never comes after completion.

@@ -1,5 +1,5 @@
 module pcu_pending #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
