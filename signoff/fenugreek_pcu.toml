@@ -37,3 +37,26 @@ scheme = "reset"
 from = ["rst_pix_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous resets of the pixel and ring domains, each released through its own two-flop synchronizer"
+
+# functional ports keep their budgets on the shift clocks in shift mode
+[[timing.port]]
+name = "pix*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "patch_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 20.0]

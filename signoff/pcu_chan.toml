@@ -36,3 +36,49 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released in step in every partition by the top's reset pipeline"
+
+# partition port budgets (derived in the constraints)
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.1, 2.0]
+
+[[timing.port]]
+name = "cut_*"
+input_ns = [0.1, 2.0]
+
+[[timing.port]]
+name = "flag_*"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "row_*"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.1, 45.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 23.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 23.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15

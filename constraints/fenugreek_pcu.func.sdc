@@ -1,0 +1,58 @@
+create_clock -name clk_pix -period 8.695 [get_ports clk_pix]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_pix clk_ring}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix clk_ring}]
+
+# functional mode: the group muxes pass clk_pix and clk_ring, scan is off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clk_test runs only in the test modes and the chains are idle, so the tester
+# holds both low and the divider on clk_test stays cleared
+set_case_analysis 0 [get_ports clk_test]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_fanout 8 [current_design]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set pixel_clock [at_mean_arrival clk_pix]
+set ring_clock [at_mean_arrival clk_ring]
+
+# pixel ports
+set pixel_inputs [get_ports {pix*_valid pix*_sol pix*_data[*]}]
+set_input_delay {*}$pixel_clock -max 3.5 $pixel_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $pixel_inputs
+
+# patch link
+set_input_delay {*}$pixel_clock -max 4.3 [get_ports patch_ready]
+set_input_delay {*}$pixel_clock -min 0.0 [get_ports patch_ready]
+set link_outputs [get_ports {patch_valid patch_last patch_data[*]}]
+set_output_delay {*}$pixel_clock -max 3.9 $link_outputs
+set_output_delay {*}$pixel_clock -min 0.0 $link_outputs
+
+# register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -max 22.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -max 22.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# clk_pix and clk_ring are asynchronous. Every crossing passes a synchronizer,
+# so each keeps an 8 ns bound on its wire and logic and no hold check.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_pix] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_ring] -to [get_clocks clk_pix]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
+
+# both resets are asserted asynchronously and released through synchronizers,
+# so they keep an 8 ns bound to every flop they clear and no removal check
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_pix_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]

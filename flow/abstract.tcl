@@ -1,0 +1,32 @@
+set_thread_count $::env(FLOW_THREADS)
+set platform $::env(FLOW_PLATFORM)
+set corner $::env(FLOW_CORNER)
+set out $::env(FLOW_OUT)
+
+# one corner per session, or every view gets the slow clock-to-output
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
+foreach lib $::env(FLOW_MACRO_LIBS) {
+  read_liberty [string map [list slow_1p08V_125C [lindex $suffix 1]] $lib]
+}
+read_db $out/3_place.odb
+
+# the view is written without port drivers, which write_timing_model would
+# otherwise fold into every arc, and with the scan ports free, so that the
+# top's test modes see their arcs
+set source [open $::env(FLOW_SDC)]
+set sdc [open $out/abstract_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {[string match set_driving_cell* $line] || [regexp {^set_case_analysis .*scan_} $line]} continue
+  puts $sdc $line
+}
+close $source
+close $sdc
+read_sdc $out/abstract_$corner.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name pcu_chan_$corner $out/pcu_chan_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/pcu_chan.lef
+}
