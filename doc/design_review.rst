@@ -212,3 +212,12 @@ Found while writing the specification
        raw lines before the capture start are never flagged.
      - ``offsets_max`` (scratch near pixel 20 at ``pixel_offset`` 1023),
        ``raw_break``
+   * - P2
+     - The synthesized top had 2,993 flops against the plan's 2,100, so
+       shift group 4 clocked 34% of the scan flops on one edge, above the
+       25% limit.
+     - serious
+     - The pending table, patch FIFO and cut sequencer are clocked by the
+       group 1, 2 and 3 muxes; in functional mode every group is
+       ``clk_pix``. No group holds more than 23%.
+     - shift-group share in the floorplan and scan check

@@ -351,8 +351,12 @@ Clocks and modes
      - ``clk_shift<g>`` in group ``g``
 
 Shift group ``g`` (0 to 3) holds partition ``u_chan<g>`` and the top's bus
-pipeline ``u_pipe<g>``; group 4 holds the rest of the top, the ring domain
-included. Each group's flops are clocked through a ``pcu_clock_mux`` that
+pipeline ``u_pipe<g>``; the pending table, the patch FIFO and the cut
+sequencer join groups 1, 2 and 3; group 4 holds the rest of the top, the
+ring domain included. The first synthesis gave the top 2,993 flops beside
+1,447 in each partition group, which put 34% of the 8,770 scan flops in
+group 4; moving those three units (561, 446 and 360 flops at
+``PENDING_ENTRIES`` = 8) leaves no group above 23%. Each group's flops are clocked through a ``pcu_clock_mux`` that
 selects ``clk_pix`` (or ``clk_ring`` for the ring domain) in functional
 mode and ``clk_shift<g>`` in the test modes, so no edge clocks more than
 one group. Each partition's ``clk`` port is named ``clk_pix`` in

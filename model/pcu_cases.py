@@ -102,7 +102,23 @@ def merge_shapes():
 
     # taller than four lines
     defects += [dot(20 + step, 300, 80 - 5 * step) for step in range(7)]
-    return [Segment(lines=40, defects=defects, **uniform((0, 0)))]
+
+    # a full-width record over a stale entry at group 127 of the same line
+    # parity, then a dot at group 126 below its end
+    edge = [dot(4, 1020, 120), *dotted_row(6, 4, 1020, amplitude=40), dot(7, 1010, 30)]
+
+    # pixel pairs on channel 3 alone whose magnitudes tie (194, found by
+    # search over the noise), so the peak select must keep the lower index
+    ties = [(10, 28), (12, 37), (14, 64), (16, 34), (18, 61), (20, 70), (22, 97), (24, 67)]
+    bars = [d for line, group in ties
+            for d in (dot(line, 8 * group + 1, 49, chmask=0b1000), dot(line, 8 * group + 2, 48, chmask=0b1000))]
+
+    # ties of pixel 1 with each other pixel of its word (same search)
+    far_ties = [(2, 14, 32, 49), (3, 12, 12, 48), (4, 22, 28, 48), (5, 16, 16, 48), (6, 10, 20, 48), (7, 18, 32, 50)]
+    bars += [d for other, line, group, amplitude in far_ties
+             for d in (dot(line, 8 * group + 1, amplitude, chmask=0b1000), dot(line, 8 * group + other, 48, chmask=0b1000))]
+    return [Segment(lines=40, defects=defects, **uniform((0, 0))),
+            Segment(lines=40, defects=edge + bars, **uniform((0, 0)))]
 
 
 def raw_break():

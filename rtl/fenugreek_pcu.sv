@@ -460,8 +460,10 @@ module fenugreek_pcu (
     .release_window_x    (release_window_x)
   );
 
+  // the pending table, FIFO and cut shift with groups 1 to 3, which keeps
+  // group 4 under a quarter of the scan flops
   pcu_pending u_pending (
-    .clk                 (clk_group[4]),
+    .clk                 (clk_group[1]),
     .rst_n               (rst_pix_sync_n),
     .flush               (flush),
     .release_valid       (release_valid),
@@ -481,7 +483,7 @@ module fenugreek_pcu (
   );
 
   pcu_cut u_cut (
-    .clk               (clk_group[4]),
+    .clk               (clk_group[3]),
     .rst_n             (rst_pix_sync_n),
     .flush             (flush),
     .offer_valid       (offer_valid),
@@ -503,7 +505,7 @@ module fenugreek_pcu (
   );
 
   pcu_patch_fifo u_patch_fifo (
-    .clk         (clk_group[4]),
+    .clk         (clk_group[2]),
     .rst_n       (rst_pix_sync_n),
     .scan_en     (scan_enable),
     .fifo_write  (fifo_write),

@@ -699,6 +699,8 @@ module fenugreek_pcu_tb;
     int count = segment_packets(s);
     bit matched[] = new[count];
     int received = 0;
+    int arrival_release[$];
+    int arrival_complete[$];
 
     for (int rx = 0; rx < rx_owner.size(); rx++) begin
       int found = -1;
@@ -715,6 +717,8 @@ module fenugreek_pcu_tb;
       end
       if (found >= 0) begin
         matched[found] = 1'b1;
+        arrival_release.push_back(found);
+        arrival_complete.push_back(128 * (int'(header[62:47]) + 7) + (int'(header[46:37]) + 7) / 8);
       end else if (near >= 0) begin
         for (int j = 1; j < PACKET_WORDS; j++) begin
           logic [63:0] expected = case_mem[segment_packet_at[s] + PACKET_WORDS * near + j];
@@ -728,6 +732,14 @@ module fenugreek_pcu_tb;
         fail($sformatf("segment %0d: unexpected packet %s (header %h)", s, header_text(header), header));
       end
     end
+
+    // oldest first: a record released earlier whose window completed clearly
+    // earlier must reach the link first (the model lists packets in release order)
+    for (int a = 0; a < arrival_release.size(); a++)
+      for (int b = a + 1; b < arrival_release.size(); b++)
+        if (arrival_release[b] < arrival_release[a] && arrival_complete[b] + 4 < arrival_complete[a])
+          fail($sformatf("segment %0d: packet %0d in release order came after packet %0d, although it was older and complete first",
+                         s, arrival_release[b], arrival_release[a]));
 
     if (!segment_superset(s)) begin
       for (int e = 0; e < count; e++)
