@@ -194,8 +194,15 @@ def link_backpressure():
 def overflow():
     burst = [dot(10, 40 * k + 12, 60) for k in range(25)]
     burst += [dot(11, 40 * k + 28, 60) for k in range(25)]
+
+    # eight records fill the table in slot order and complete one line later
+    # faster than they are cut; a ninth, released once the first slot is free,
+    # completes while the eighth still waits, which must still go first
+    queue = [dot(10, 50 + 120 * k, 60) for k in range(8)]
+    queue += [dot(11, 230, 60, height=4)]
     return [Segment(lines=28, defects=burst, offsets=((7, 1023), (7, 1016), (7, 0), (7, 0)),
-                    thresholds=(60,) * 4)]
+                    thresholds=(60,) * 4),
+            Segment(lines=28, defects=queue, **uniform((0, 0)))]
 
 
 def valid_gaps():
