@@ -40,8 +40,7 @@ set result_outputs [get_ports {flag_valid flag_sol flag_mask[*] flag_amp[*] flag
 set_output_delay {*}$outside -max 2.5 $result_outputs
 set_output_delay {*}$outside -min 0.0 $result_outputs
 
-# rst_n is asserted asynchronously; its release leaves the top's synchronizer
-# and must reach every flop within 5 ns, the rest of the 8 ns bound being the top's.
-# Removal is timed flat at the top, where the synchronizer is.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n leaves a pipeline flop of the top's reset control clocked by the same
+# group clock, so its release is timed as a synchronous input (recovery, removal)
+set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.1 [get_ports rst_n]

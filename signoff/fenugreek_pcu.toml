@@ -2,9 +2,13 @@ include = "signoff/fenugreek_pcu.limits.toml"
 design = "design.json"
 patience = 4
 
+# stage = "3_place" judges a placed database while the layout is unfinished
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/fenugreek_pcu/1_synth.v"
-odb = "build/fenugreek_pcu/6_final.odb"
+odb = "build/fenugreek_pcu/$stage.odb"
 gds = "build/fenugreek_pcu/6_final.gds"
 
 [[macro]]
@@ -60,3 +64,26 @@ output_ns = [0.0, 22.0]
 name = "scan_en"
 modes = ["capture"]
 input_ns = [0.0, 20.0]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes every reset is held inactive at its point of use, so the synchronizers only carry chain data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.config_held"]
+to = ["u_config_cdc.pixel_config"]
+reason = "the held configuration word is loaded only while request and acknowledge are both low and is sampled by the pixel side only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_held"]
+to = ["u_config_cdc.ring_status"]
+reason = "the held status word is loaded only while request and acknowledge are both low and is sampled by the ring side only after the synchronized request rises"

@@ -1,9 +1,13 @@
 include = "signoff/pcu_chan.limits.toml"
 design = "designs/pcu_chan.json"
 
+# stage = "3_place" judges a placed database while the layout is unfinished
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/pcu_chan/1_synth.v"
-odb = "build/pcu_chan/6_final.odb"
+odb = "build/pcu_chan/$stage.odb"
 gds = "build/pcu_chan/6_final.gds"
 
 # the top's memories, simulated where the partition is tested
@@ -31,16 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset, released in step in every partition by the top's reset pipeline"
-
 # partition port budgets (derived in the constraints)
 [[timing.port]]
 name = "pix_*"
 input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 2.0]
 
 [[timing.port]]
 name = "cfg_*"
