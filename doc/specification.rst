@@ -214,7 +214,13 @@ captured, at most 24 words after raw word ``k + 16``, and with the same
 latency in every partition. ``flag_valid`` is high only for words of the
 running capture, once for each aligned word ``k = 0, 1, 2 ...`` in order.
 
-Row reads. For a request ``(line, x)`` a partition reads raw pixels from
+Row reads. The top sends no request in the 5 cycles before a capture start
+or in the 4 cycles after it: a start comes at least 4 cycles after a
+flush, which ends every cut, and the first record of a capture is released
+many words after its start. The partition's behaviour for a request
+closer to a start, or for a start without a valid sol word, is not
+defined.
+For a request ``(line, x)`` a partition reads raw pixels from
 ``p = ((line - lo) % 16) * 1024 + x - po`` (modulo 16,384) to ``p + 7``, which
 lie in raw words ``p / 8`` and ``p / 8 + 1`` of the 2,048-word buffer, and
 returns them with pixel ``p`` in bits 7:0.

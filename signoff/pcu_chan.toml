@@ -84,3 +84,8 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+[[extra_bench]]
+top = "pcu_chan_tb"
+files = ["tb/pcu_chan_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=thresholds +seed=3", "+test=offsets +seed=4", "+test=gaps +seed=5", "+test=restarts +seed=6", "+test=resets +seed=7", "+test=test_mode +seed=8", "+test=rows +seed=9", "+test=scan_hold +seed=10"]
