@@ -25,10 +25,10 @@ items stand in `signoff/pending`.
 |---|---|---|---|
 | clock `clk_pix` | 8.695 ns | setup WNS +1.24 ns (`pcu_chan`), +0.34 ns (top), slow corner, placed, ideal clocks (estimate) | run record *Placement of both levels* |
 | throughput `patch_cycles` | exactly 33 | 33 | `signoff run --only bench`, workload run |
-| bench runs | all pass | 12 of 12 at both levels | `make bench`, `make bench-chan` |
+| bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
 | coverage, lines and branches | 90% | passes at both levels | `make bench` |
 | mutants, top | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `make bench` |
-| mutants, `pcu_chan` | 85% of 30, 70% of 20 | 20 of 30, 16 of 20 (open) | `make bench-chan` |
+| mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
 | cells, `pcu_chan` | 32,000 | 12,403 synthesized | run record *Placement of both levels* |
 | cells, top | 26,000 | 18,955 synthesized (`PENDING_ENTRIES` = 8) | run record *Placement of both levels* |
 | flat utilization | 53% at the start | 51.0% placed | run record *Placement of both levels* |
