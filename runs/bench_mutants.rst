@@ -43,5 +43,15 @@ Partition
 
 Through the top-level bench only 20 of 30 partition mutants are caught,
 because a mutant in one channel is masked by the other three channels and
-by the merge. This stands open in the pending list while a bench of the
-partition alone is added.
+by the merge. A bench of the partition alone (ten runs, 1.7 s of
+simulation, run by the sign-off command as an extra bench of ``pcu_chan``)
+checks every flag word and row at the partition's ports::
+
+    before:  fail all: 66.667 % (at least 85), 20 of 30 caught
+    after:   27 of 30 over all modules, 20 of 20 in control logic
+
+Three survivors are left. One changes the write pointer only for a start
+without a valid sol word, which the top never gives; two change SRAM read
+enables in ways that give identical port traces in every cycle of the
+functional runs (the outputs were recorded cycle by cycle with and without
+each mutant).
