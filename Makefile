@@ -34,3 +34,30 @@ early: chan-place top-synth
 check-floorplan: chan-check
 
 test: model-test check-cases bench bench-chan early check-floorplan
+
+.PHONY: fourstate scan-sim flat-timing
+
+# four-state simulation of both synthesized levels after reset
+fourstate: chan-synth top-synth
+	tests/fourstate/run.sh --out $(BUILD)/fourstate
+
+# scan shift through every chain of the final netlists
+scan-sim:
+	tests/scan/run.sh --build $(BUILD) --out $(BUILD)/scan_sim
+
+# flat timing of the routed levels, one corner and one mode per sta session
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= slow fast
+flat-timing:
+	mkdir -p $(BUILD)/flat_timing
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    echo "set argv {-corner $$corner -mode $$mode \
+	      -top $(BUILD)/fenugreek_pcu/6_final.v -partition $(BUILD)/pcu_chan/6_final.v \
+	      -sdc constraints/fenugreek_pcu.$$mode.sdc \
+	      -top_spef $(BUILD)/signoff/fenugreek_pcu/parasitics/$$corner.spef \
+	      -partition_spef $(BUILD)/signoff/pcu_chan/parasitics/$$corner.spef}; source flow/flat_timing.tcl" \
+	    | sta -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $(BUILD)/flat_timing/$$mode.$$corner.rpt || exit 1; \
+	    grep '^summary' $(BUILD)/flat_timing/$$mode.$$corner.rpt; \
+	  done; \
+	done
