@@ -33,7 +33,7 @@ early: chan-place top-synth
 
 check-floorplan: chan-check
 
-test: model-test check-cases bench bench-chan early check-floorplan
+test: model-test check-cases bench bench-chan early check-floorplan fourstate
 
 .PHONY: fourstate scan-sim flat-timing
 
