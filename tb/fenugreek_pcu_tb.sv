@@ -41,8 +41,8 @@ module fenugreek_pcu_tb;
   always #5 clk_test = ~clk_test;
 
   // device under test
-  logic rst_pix_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_pix_n = 1'b1;
+  logic rst_ring_n = 1'b1;
   logic [3:0] pix_valid = '0;
   logic [3:0] pix_sol = '0;
   logic [63:0] pix_data [4] = '{default: '0};
@@ -1083,6 +1083,12 @@ module fenugreek_pcu_tb;
       fail("no +test=NAME given");
       finish_run();
     end
+    // a falling edge before the first clock edge clears every flop with an
+    // asynchronous reset, whatever value it starts from
+    #1;
+    rst_pix_n = 1'b0;
+    rst_ring_n = 1'b0;
+
     load_case();
     $display("test %s: %0d segments", test_name, segment_count);
 
