@@ -91,7 +91,7 @@ module pcu_capture_ctrl (
   assign mismatch = |valid_port & ~all_valid;
   assign framing = all_valid & ((any_sol & ~all_sol) | (all_sol & (word_index != 7'd0)) | (~any_sol & (word_index == 7'd0)));
 
-  // A stop takes effect once the current line is complete, so a stream that
+  // a stop takes effect once the current line is complete, so a stream that
   // pauses at a line end stops at once. The word in that cycle belongs to
   // the next line and is neither captured nor checked.
   assign stop = capturing & ((state == STOPPING) | ~enable) & (word_index == 7'd0);

@@ -20,7 +20,7 @@ module pcu_clock_ctrl (
     .q     (test_mode_shift)
   );
 
-  // The stages have no reset and may power up in any pattern. Stage 0 only
+  // the stages have no reset and may power up in any pattern. Stage 0 only
   // loads a one when stages 0 to 3 are clear, so extra ones shift out and
   // the ring settles to a single one within five clk_test cycles.
   always_ff @(posedge clk_test) begin

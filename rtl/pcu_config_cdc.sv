@@ -9,7 +9,7 @@ module pcu_config_cdc (
   output logic [65:0] ring_status
 );
 
-  // Both mailboxes use a four-phase handshake rather than a toggle, because a
+  // both mailboxes use a four-phase handshake rather than a toggle, because a
   // toggle lets a one-sided reset leave the sender acting on a stale
   // acknowledge. The held words have no reset and load only while request
   // and acknowledge are both low, outside every receiver sampling window.
@@ -28,7 +28,7 @@ module pcu_config_cdc (
     .q     (config_acknowledge_ring)
   );
 
-  // The pixel side acts on a request within three clk_pix cycles, well before
+  // the pixel side acts on a request within three clk_pix cycles, well before
   // the next clk_ring edge, so loading in ring reset needs no guard.
   assign config_load = ~config_request & ~config_acknowledge_ring;
 
@@ -85,7 +85,7 @@ module pcu_config_cdc (
     .q     (status_acknowledge_pixel)
   );
 
-  // A pixel reset can drop the request just after the ring side has sampled
+  // a pixel reset can drop the request just after the ring side has sampled
   // it high, and the ring side then copies the held word up to two clk_ring
   // cycles later. Loads therefore wait 15 clk_pix cycles after the reset.
   assign status_ready = &status_settle;

@@ -23,7 +23,7 @@ module pcu_cut (
   localparam int ROW_LATENCY = 8;
 
   // request sequencer
-  // A cut occupies the sequencer for 33 cycles. Its rows are still being
+  // a cut occupies the sequencer for 33 cycles. Its rows are still being
   // written when the next cut starts, so the write side below runs on its own.
   logic        busy;
   logic [4:0]  step;
@@ -65,7 +65,7 @@ module pcu_cut (
   end
 
   // rows in flight
-  // Cleared by flush, so that rows of a discarded cut are never written.
+  // cleared by flush, so that rows of a discarded cut are never written.
   logic [ROW_LATENCY-1:0] row_pending;
   logic                   row_arrival;
 
@@ -140,7 +140,7 @@ module pcu_cut (
   assert property (@(posedge clk) disable iff (!rst_n) !header_load || (!row_arrival && channels_left == 2'd0));
 
   // cuts discarded by flush
-  // Two cuts are open while one is written and the next is requested, so a
+  // two cuts are open while one is written and the next is requested, so a
   // flush can discard both. The second is reported one cycle after the first.
   logic [1:0] open_cuts;
   logic       second_drop;

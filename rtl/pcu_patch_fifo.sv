@@ -40,7 +40,7 @@ module pcu_patch_fifo (
   end
 
   // room for a whole packet
-  // While a packet is open its remaining words are still owed, so two packets
+  // while a packet is open its remaining words are still owed, so two packets
   // are counted from the committed pointer.
   logic [9:0] committed_words;
   logic       packet_open;
@@ -86,7 +86,7 @@ module pcu_patch_fifo (
   );
 
   // read requests
-  // Credits cover the prefetch buffer together with the words still in the
+  // credits cover the prefetch buffer together with the words still in the
   // read pipeline, so a word read from the SRAM always has a slot.
   logic [2:0] credits;
   logic [2:0] buffer_count;
@@ -115,7 +115,7 @@ module pcu_patch_fifo (
   end
 
   // sram output capture
-  // Loaded every cycle without an enable, because the macro's clock-to-output
+  // loaded every cycle without an enable, because the macro's clock-to-output
   // time leaves no room for logic in front of these flops.
   logic        read_pending;
   logic        capture_valid;

@@ -52,7 +52,7 @@ module pcu_pending #(
   end
 
   // completion and deadline flags
-  // The late flag is registered for K + 1 and acted on when K steps, which
+  // the late flag is registered for K + 1 and acted on when K steps, which
   // is exact only because K advances by at most one word per cycle.
   logic [22:0]                complete_base;
   logic [22:0]                deadline_base;

@@ -30,7 +30,7 @@ module pcu_reset_ctrl (
   assign rst_ring_sync_n = ring_synchronized_n | test_mode;
 
   // partition reset pipelines
-  // Every channel gets the same two stages, so the four partitions leave
+  // every channel gets the same two stages, so the four partitions leave
   // reset in the same clk_pix cycle. The output stays raw because pcu_chan
   // applies test_mode at its own point of use.
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
