@@ -9,7 +9,12 @@ read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach lib $::env(FLOW_MACRO_LIBS) {
   read_liberty [string map [list slow_1p08V_125C [lindex $suffix 1]] $lib]
 }
-read_db $out/3_place.odb
+read_db $out/6_final.odb
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/abstract_$corner.spef
+read_spef $out/abstract_$corner.spef
 
 # the view is written without port drivers, which write_timing_model would
 # otherwise fold into every arc, and with the scan ports free, so that the
@@ -22,9 +27,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
+
+# propagated clocks, so that the view carries the tree's latency for the top's tree
+set ::clock_tree_built 1
 read_sdc $out/abstract_$corner.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name pcu_chan_$corner $out/pcu_chan_$corner.lib
 if {$corner eq "slow"} {

@@ -8,6 +8,8 @@ PYTHON ?= python3
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 sram_lef = $(FLOW_SRAM)/lef/$(1).lef
 sram_lib = $(FLOW_SRAM)/lib/$(1)_$(2).lib
+fast_libs = $(subst slow_1p08V_125C,fast_1p32V_m55C,$(subst _slow.lib,_fast.lib,$(1)))
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 SRAM_CHANNEL := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_FIFO := RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -31,6 +33,9 @@ chan_DENSITY := 0.60
 chan_TOP_LAYER := Metal5
 chan_GRID_MACROS := $(SRAM_CHANNEL)
 chan_STRAP_OFFSET := 7.2
+chan_PARTITION_CHAINS :=
+chan_GDS := $(KIT_GDS) $(FLOW_SRAM)/gds/$(SRAM_CHANNEL).gds
+chan_BLOCK_GDS :=
 
 # top
 top_TOP := fenugreek_pcu
@@ -47,6 +52,9 @@ top_DENSITY := 0.55
 top_TOP_LAYER := TopMetal1
 top_GRID_MACROS := $(SRAM_FIFO) $(SRAM_MERGE)
 top_STRAP_OFFSET := 9.6
+top_PARTITION_CHAINS := $(chan_OUT)/scan_chains.txt
+top_GDS := $(KIT_GDS) $(FLOW_SRAM)/gds/$(SRAM_FIFO).gds $(FLOW_SRAM)/gds/$(SRAM_MERGE).gds
+top_BLOCK_GDS := $(chan_OUT)/6_final.gds
 
 level_env = FLOW_DIR=flow FLOW_THREADS=$(FLOW_THREADS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SRAM=$(FLOW_SRAM) \
   FLOW_TOP=$($(1)_TOP) FLOW_OUT=$($(1)_OUT) FLOW_RTL="$($(1)_RTL)" FLOW_BLACKBOX="$($(1)_BLACKBOX)" \
@@ -64,7 +72,8 @@ define stage_inputs
 endef
 
 .PHONY: FORCE chan-synth chan-floorplan chan-pdn chan-place chan-report chan-abstract chan-check \
-  top-synth top-floorplan top-pdn top-place top-report top-check
+  chan-scan chan-cts chan-route chan-final \
+  top-synth top-floorplan top-pdn top-place top-report top-check top-scan top-cts top-route top-final
 FORCE:
 
 define level_rules
@@ -105,13 +114,58 @@ $($(1)_OUT)/reports/3_place_timing.rpt: $($(1)_OUT)/reports/3_place.inputs
 	$(call level_env,$(1)) klayout -zz -r flow/picture.py -rd def_file=$($(1)_OUT)/3_place.def -rd png=$($(1)_OUT)/reports/3_place.png \
 	  -rd lefs="$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
 	  >> $($(1)_OUT)/reports/3_place_report.log 2>&1 || (tail -20 $($(1)_OUT)/reports/3_place_report.log; exit 1)
+
+$(1)-scan: $($(1)_OUT)/3_scan.odb
+$(1)-cts: $($(1)_OUT)/4_cts.odb $($(1)_OUT)/reports/4_cts_timing.rpt
+$(1)-route: $($(1)_OUT)/5_route.odb $($(1)_OUT)/reports/5_route_timing.rpt
+$(1)-final: $($(1)_OUT)/6_final.gds $($(1)_OUT)/reports/6_final_timing.rpt
+
+$($(1)_OUT)/3_scan.inputs: flow/scan_stitch.py $($(1)_OUT)/3_place.odb $($(1)_PARTITION_CHAINS) FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/3_scan.odb: $($(1)_OUT)/3_scan.inputs
+	$(OPENROAD) -python flow/scan_stitch.py --odb $($(1)_OUT)/3_place.odb --out $($(1)_OUT)/3_scan.odb --chains $($(1)_OUT)/scan_chains.txt \
+	  $(if $($(1)_PARTITION_CHAINS),--partition-chains $($(1)_PARTITION_CHAINS)) > $($(1)_OUT)/3_scan.log 2>&1 || (tail -20 $($(1)_OUT)/3_scan.log; exit 1)
+
+$($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/3_scan.odb FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
+	$(call level_env,$(1)) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
+
+$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
+	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_route.log; exit 1)
+
+$($(1)_OUT)/6_final.inputs: flow/corners.tcl flow/final.tcl flow/stream.py flow/scan_stitch.py $($(1)_OUT)/5_route.odb $($(1)_GDS) $($(1)_BLOCK_GDS) FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/6_final.gds: $($(1)_OUT)/6_final.inputs
+	$(call level_env,$(1)) $(OPENROAD) flow/final.tcl > $($(1)_OUT)/6_final.log 2>&1 || (tail -20 $($(1)_OUT)/6_final.log; exit 1)
+	$(OPENROAD) -python flow/scan_stitch.py --odb $($(1)_OUT)/6_final.odb --chains $($(1)_OUT)/scan_chains.txt --check-only \
+	  $(if $($(1)_PARTITION_CHAINS),--partition-chains $($(1)_PARTITION_CHAINS)) >> $($(1)_OUT)/6_final.log 2>&1 || (tail -20 $($(1)_OUT)/6_final.log; exit 1)
+	klayout -zz -r flow/stream.py -rd def_file=$($(1)_OUT)/6_final.def -rd top=$($(1)_TOP) -rd out_file=$($(1)_OUT)/6_final.gds \
+	  -rd lefs="$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -rd gds_files="$($(1)_GDS)" -rd block_gds="$($(1)_BLOCK_GDS)" \
+	  >> $($(1)_OUT)/6_final.log 2>&1 || (tail -20 $($(1)_OUT)/6_final.log; rm -f $($(1)_OUT)/6_final.gds; exit 1)
+$($(1)_OUT)/6_final.odb: $($(1)_OUT)/6_final.gds ;
+endef
+
+# reports after the tree: both corners, extracted once routed
+define stage_report
+$($(1)_OUT)/reports/$(2).inputs: flow/corners.tcl flow/report.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/$(2).odb FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/reports/$(2)_timing.rpt: $($(1)_OUT)/reports/$(2).inputs
+	$(call level_env,$(1)) FLOW_STAGE=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl > $($(1)_OUT)/reports/$(2)_report.log 2>&1 \
+	  || (tail -20 $($(1)_OUT)/reports/$(2)_report.log; exit 1)
 endef
 
 $(eval $(call level_rules,chan))
 $(eval $(call level_rules,top))
+$(foreach level,chan top,$(foreach stage,4_cts 5_route 6_final,$(eval $(call stage_report,$(level),$(stage)))))
 
-# partition abstract for the top: one corner per session
-$(chan_OUT)/abstract.inputs: flow/abstract.tcl $(chan_SDC) $(chan_OUT)/3_place.odb FORCE
+$(chan_OUT)/scan_chains.txt: $(chan_OUT)/3_scan.odb ;
+
+# partition abstract for the top from the routed partition: one corner per session
+$(chan_OUT)/abstract.inputs: flow/abstract.tcl $(chan_SDC) $(chan_OUT)/6_final.odb FORCE
 	$(call stage_inputs,chan)
 chan_VIEWS := $(chan_OUT)/pcu_chan.lef $(chan_OUT)/pcu_chan_slow.lib $(chan_OUT)/pcu_chan_fast.lib $(chan_OUT)/pcu_chan_typ.lib
 $(chan_VIEWS) &: $(chan_OUT)/abstract.inputs

@@ -1,7 +1,78 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(FLOW_OUT)/2_2_pdn.odb
-read_sdc $::env(FLOW_SDC)
+set out $::env(FLOW_OUT)
+tee -file $out/3_place_sdc.log [list read_sdc $::env(FLOW_SDC)]
 source $platform/setRC.tcl
+
+proc open_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+if {[open_supply_pins]} {
+  error "[open_supply_pins] supply pins are on no net"
+}
+
+# every macro placed inside the core, on the manufacturing grid and clear of the others
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+    error "macro $name is not placed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set next [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+        && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# a name in the constraints that matches nothing
+set source [open $out/3_place_sdc.log]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} [read $source]]
+close $source
+if {$unmatched} {
+  error "$unmatched names in $::env(FLOW_SDC) match nothing"
+}
+
+# Unconstrained endpoints, leaving out the scan pins, which stay open until
+# the chains are stitched, and registers whose clock this mode holds still.
+tee -quiet -file $out/3_place_setup.rpt { check_setup -verbose -unconstrained_endpoints }
+set source [open $out/3_place_setup.rpt]
+set unconstrained {}
+foreach line [lrange [split [read $source] \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {/SC[DE]$} $name]} continue
+  set clock [get_pins -quiet [file dirname $name]/CLK]
+  if {[llength $clock] && [sta::pin_sim_logic_value $clock] in {0 1}} continue
+  lappend unconstrained $name
+}
+close $source
+if {[llength $unconstrained]} {
+  error "[llength $unconstrained] unconstrained endpoints, e.g. [string trim [lindex $unconstrained 0]]"
+}
 
 # delay cells are kept for hold repair after the clock tree
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
@@ -24,4 +95,14 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max >> $::env(FLOW_OUT)/3_place_repair.rpt
+
+# every supply pin on its net, and each net a connected grid
+global_connect
+if {[open_supply_pins]} {
+  error "[open_supply_pins] supply pins are on no net after placement"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $::env(FLOW_OUT)/3_place.odb

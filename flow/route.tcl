@@ -1,0 +1,166 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(FLOW_OUT)/4_cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+
+# A partition's abstract carries no antenna values, so nets across its edge
+# are protected by a diode beside each of its inputs and beside each gate
+# that it drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "pcu_chan"} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set sites [list [$iterm getBBox]]
+    } else {
+      set sites {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend sites [[$load getInst] getBBox]
+        }
+      }
+    }
+    foreach box $sites {
+      set cell [odb::dbInst_create $block $diode "edge_diode_$diodes"]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "placed $diodes diodes at partition pins"
+  global_connect
+}
+
+# Two SRAMs placed back to back leave no vertical routing between the logic
+# bands on either side, and the global router does not find the way round
+# them. A net with pins in both bands gets a buffer for its far pins just
+# beyond the stack's open end, so that its route runs round the stack.
+set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set margin [ord::microns_to_dbu 12.0]
+set detours 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach low $macros {
+  foreach high $macros {
+    set a [$low getBBox]
+    set b [$high getBBox]
+    if {[$a xMin] != [$b xMin] || [$a xMax] != [$b xMax] || abs([$b yMin] - [$a yMax]) > [ord::microns_to_dbu 1.0]} continue
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+      set below {}
+      set above {}
+      set driver_side ""
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > [$a xMax] + $margin} continue
+        set side [expr {$y <= [$a yMin] ? "below" : ($y >= [$b yMax] ? "above" : "")}]
+        if {$side eq ""} continue
+        lappend $side $iterm
+        if {[$iterm isOutputSignal]} { set driver_side $side }
+      }
+      if {![llength $below] || ![llength $above]} continue
+      if {$driver_side eq ""} {
+        set driver_side [expr {[llength $below] >= [llength $above] ? "below" : "above"}]
+      }
+      set far [expr {$driver_side eq "below" ? $above : $below}]
+      set y [expr {$driver_side eq "below" ? [$b yMax] + $margin : [$a yMin] - $margin}]
+      set inner [odb::dbNet_create $block "detour_net_$detours"]
+      set cell [odb::dbInst_create $block $buffer "detour_$detours"]
+      $cell setLocation [expr {[$a xMax] + $margin}] $y
+      $cell setPlacementStatus PLACED
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $inner
+      incr detours
+    }
+  }
+}
+if {$detours} {
+  puts "buffered $detours nets round stacked SRAMs"
+  global_connect
+}
+if {$diodes || $detours} {
+  detailed_placement
+}
+
+# The SRAMs block every layer below them in the global router's view, so
+# the channels beside them carry all their wiring. The adjustments stay low
+# to leave those channels their tracks.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3-$::env(FLOW_TOP_LAYER) 0.15
+
+proc markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set source [open $path]
+  set count [regexp -all -line {^violation type} [read $source]]
+  close $source
+  return $count
+}
+
+# the map is drawn before the stage stops on overflow
+pin_access
+global_route -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50
+save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} $reports/5_1_congestion.png
+set overflow [markers $reports/5_1_congestion.rpt]
+if {$overflow} {
+  error "global routing left $overflow cells over capacity"
+}
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set grt [open $reports/5_1_grt.rpt w]
+puts $grt "setup_wns_ns [format %.3f $setup]"
+puts $grt "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $grt "hold_wns_ns [format %.3f $hold]"
+close $grt
+global_connect
+write_db $out/5_1_grt.odb
+
+# detailed routing only once timing is nearly met
+if {$setup < -0.2 || $hold < -0.05} {
+  error "slack after global routing is setup $setup ns, hold $hold ns"
+}
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_2_antennas.rpt
+set summary [open $reports/5_2_route.rpt w]
+puts $summary "drc_markers [markers $reports/5_2_route_drc.rpt]"
+close $summary
+write_db $out/5_route.odb

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+for setup and the fast corner for hold, in functional mode, from placement
+parasitics up to the clock tree and from extracted parasitics once routed
+in detail. Area is the standard-cell area without the SRAMs, fill and the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``pcu_chan``
+     - clock tree and repair
+     - +0.22 ns
+     - 0
+     - +0.04 ns
+     - 
+     - 
+     - 217,565 um2
+     - `Partition global routing <partition_routing.rst>`_
+   * - ``pcu_chan``
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 2,408
+     - 
+     - 
+     - `Partition global routing <partition_routing.rst>`_
+   * - ``pcu_chan``
+     - detailed route and GDS, experiment outside the flow
+     - -0.73 ns
+     - -4.93 ns
+     - -0.20 ns
+     - 2,408
+     - 929
+     - 220,352 um2
+     - `Partition global routing <partition_routing.rst>`_
+   * - ``fenugreek_pcu``
+     - placement and scan, trial on the placed partition's view
+     - +0.06 ns
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `Top-level clock tree trial <top_clock_tree.rst>`_
+   * - ``fenugreek_pcu``
+     - clock tree, stopped in legalization after hold repair
+     - 
+     - 
+     - -0.28 ns
+     - 
+     - 
+     - 
+     - `Top-level clock tree trial <top_clock_tree.rst>`_
