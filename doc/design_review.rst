@@ -221,3 +221,15 @@ Found while writing the specification
        group 1, 2 and 3 muxes; in functional mode every group is
        ``clk_pix``. No group holds more than 23%.
      - shift-group share in the floorplan and scan check
+   * - P3
+     - The partition at 1,200 x 1,000 um did not route: its SRAM strips
+       block every layer it routes on, its 115 um logic bands ran out of
+       tracks where they turn into the logic column, and the shared write
+       data had pins in both bands (global route overflow 2,408).
+     - serious
+     - Logic bands of about 184 um (partition 1,141.56 um high, the top's
+       south band about 120 um) and one write-data register for each pair
+       of banks. The thinner south band leaves less Metal5 for the top's
+       east-west supply, which the top's IR run must confirm.
+     - partition routing stage (no overflow, no router violation); top
+       IR not yet run

@@ -392,7 +392,7 @@ The block is a 5:1 strip with the sensor receiver on the north and the
 patch link on the south. From west to east it holds ``u_chan0`` and
 ``u_chan1`` (placed R0), the top's centre region, and ``u_chan2`` and
 ``u_chan3`` (placed MY), so that each partition's interface side faces the
-centre. Plan sizes, until the outline is fixed from the synthesized area:
+centre. Sizes, until the outline is fixed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +402,13 @@ centre. Plan sizes, until the outline is fixed from the synthesized area:
    * - core
      - 6,320 x 1,260 um
    * - partition
-     - about 1,200 x 1,000 um, against the north edge
+     - 1,200.48 x 1,141.56 um, against the north edge
    * - channel between the partitions of a pair
      - at most 40 um
    * - centre region
      - about 1,400 um wide
    * - south band under the partitions
-     - about 250 um high
+     - about 120 um high
 
 In a partition the four line-buffer SRAMs (784.48 x 191.34 um each) are
 stacked as horizontal strips against the outer side. Their pins lie on one

@@ -121,7 +121,9 @@ proc markers {path} {
   return $count
 }
 
-# the map is drawn before the stage stops on overflow
+# the map is drawn before the stage stops on overflow; an old report would be
+# read as this run's, since the router writes none without overflow
+file delete -force $reports/5_1_congestion.rpt
 pin_access
 global_route -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50
 save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} $reports/5_1_congestion.png
@@ -140,6 +142,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
+# the diodes and jumpers load the repaired hold paths again
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing

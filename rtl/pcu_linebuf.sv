@@ -23,7 +23,9 @@ module pcu_linebuf (
   logic             held_valid;
   logic [10:0]      held_pointer;
   logic [63:0]      delayed_data;
-  logic [63:0]      write_data;
+  logic [63:0]      write_data_low;
+  logic [63:0]      write_data_high;
+  logic [63:0]      write_source;
   logic [3:0]       stream_select;
   logic [3:0]       held_select;
   logic [3:0]       direct_select;
@@ -40,6 +42,7 @@ module pcu_linebuf (
   end
 
   assign read_pointer = capture_pointer - read_delay;
+  assign write_source = held_valid ? delayed_data : capture_data;
 
   // the write waits a cycle when the aligned read takes its bank
   assign hold_write = stream_read & (read_delay[1:0] == 2'd0);
@@ -90,7 +93,14 @@ module pcu_linebuf (
     end
     held_pointer <= capture_pointer;
     delayed_data <= capture_data;
-    write_data <= held_valid ? delayed_data : capture_data;
+    // one write register for each pair of banks, so that no data net
+    // spans both logic bands
+    if (|(held_select[1:0] | direct_select[1:0])) begin
+      write_data_low <= write_source;
+    end
+    if (|(held_select[3:2] | direct_select[3:2])) begin
+      write_data_high <= write_source;
+    end
     stream_bank <= {stream_bank[1:0], read_pointer[1:0]};
   end
 
@@ -102,7 +112,7 @@ module pcu_linebuf (
       .enable  (access_enable[bank]),
       .write   (access_write[bank]),
       .addr    (access_row[bank]),
-      .wdata   (write_data),
+      .wdata   (bank < 2 ? write_data_low : write_data_high),
       .rdata   (sram_data[bank])
     );
   end

@@ -64,3 +64,12 @@ partitions.
      - 
      - 
      - `Top-level clock tree trial <top_clock_tree.rst>`_
+   * - ``pcu_chan``
+     - detailed route, fill and GDS (taller bands, write register per band)
+     - -0.035 ns
+     - -0.061 ns
+     - +0.066 ns
+     - 0
+     - 0
+     - 242,781 um2
+     - `Partition routed <partition_route.rst>`_
