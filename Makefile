@@ -61,3 +61,9 @@ flat-timing:
 	    grep '^summary' $(BUILD)/flat_timing/$$mode.$$corner.rpt; \
 	  done; \
 	done
+
+.PHONY: signoff
+signoff: chan-final chan-abstract top-final
+	signoff run signoff/pcu_chan.toml -j $(THREADS)
+	signoff run signoff/fenugreek_pcu.toml -j $(THREADS)
+	$(MAKE) scan-sim flat-timing fourstate

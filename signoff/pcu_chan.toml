@@ -17,6 +17,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# fed only at the chip's tap, a TopMetal1 strap pair at the partition's centre
+[power]
+sources.VDD = [["TopMetal1", 625.92, 570.78]]
+sources.VSS = [["TopMetal1", 600.24, 570.78]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pcu_chan.func.sdc"]

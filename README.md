@@ -13,27 +13,36 @@ buffers and sends it as a 33-word packet on a 64-bit valid/ready link. It
 is configured over a register ring and has staggered scan shift clocks for
 five shift groups.
 
-![fenugreek_pcu placed](runs/fenugreek_pcu_placed.png)
+![the routed partition pcu_chan](runs/pcu_chan_routed.png)
 
-The block is **not signed off**. It is placed at both levels; scan
-stitching, clock trees, routing and GDS are in progress, and the open
-items stand in `signoff/pending`.
+The block is **not signed off**. The partition `pcu_chan` is routed to
+GDS and its first whole sign-off run passes DRC, LVS, IR, equivalence,
+gate-level simulation and the bench, and fails antenna, setup slack,
+clock-pin slew and electrical limits. The top is placed and scan-stitched
+in trial, and its clock tree and routing are the next work. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock `clk_pix` | 8.695 ns | setup WNS +1.24 ns (`pcu_chan`), +0.34 ns (top), slow corner, placed, ideal clocks (estimate) | run record *Placement of both levels* |
-| throughput `patch_cycles` | exactly 33 | 33 | `signoff run --only bench`, workload run |
+| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.594 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml` |
+| hold, `pcu_chan` | slack 0 at every corner | +0.025 ns (fast, shift) | same |
+| `clk_pix` setup, top | 8.695 ns | +0.34 ns, placed, ideal clocks (estimate) | run record *Placement of both levels* |
+| throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
 | bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
-| coverage, lines and branches | 90% | passes at both levels | `make bench` |
+| coverage, lines and branches | 90% | passes at both levels (partition 99.1% / 99.0%) | same |
 | mutants, top | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `make bench` |
 | mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
-| cells, `pcu_chan` | 32,000 | 12,403 synthesized | run record *Placement of both levels* |
+| cells, `pcu_chan` | 32,000 | 11,743 synthesized, 16,750 placed | `signoff run signoff/pcu_chan.toml` |
 | cells, top | 26,000 | 18,955 synthesized (`PENDING_ENTRIES` = 8) | run record *Placement of both levels* |
-| flat utilization | 53% at the start | 51.0% placed | run record *Placement of both levels* |
-| shift-group share | 25% per edge | at most 23% (by the first synthesis' flop counts) | specification, *Clocks and modes* |
-| hold, IR, DRC, LVS, antennas | clean | not yet run | |
+| IR drop, `pcu_chan` | 0.6% | 0.052% (0.62 mV) fed at all its TopMetal1 pins; not yet rerun fed at the centre tap alone | `signoff run signoff/pcu_chan.toml` |
+| DRC and LVS, `pcu_chan` | clean | clean | same |
+| antennas, `pcu_chan` | none | 49 nets (open) | same |
+| hold buffers, `pcu_chan` | under 10% of cell area | 4.47% | run record *Partition routed* |
+| flat utilization | 53% at the start | 51.0% placed (with the 1,000 um partition) | run record *Placement of both levels* |
+| shift-group share | 25% per edge | at most 22.9% (stitched chains) | run record *Scan stitching* |
+| top: hold, IR, DRC, LVS, antennas | clean | not yet run | |
 
 ## Layout of the repository
 
@@ -72,3 +81,30 @@ placed partition and the synthesized top, and runs the floorplan check.
 The stages of each level can be run one by one, for example
 `make chan-place` or `make top-place`; each stage saves a database under
 `build/` and reruns only when the content of its inputs changes.
+
+`make signoff` rebuilds both levels to GDS and runs the sign-off command
+on each, then the project's own checks. It stops today at the top's
+clock tree, which does not yet reach the partitions' clock pins.
+
+## Open items and known weaknesses
+
+- Everything in `signoff/pending`: the partition's antenna, setup,
+  clock-slew and electrical misses, and every check of the top, which
+  is not routed yet.
+- The partition's IR figure was measured with every TopMetal1 pin fed;
+  the configuration now feeds it at the centre tap alone, as the chip
+  will, and that run has not been made yet.
+- Mutant survivors: at the top, an extra row read on one bank, the
+  scan-enable hold on one merge-table write enable and the partitions'
+  reset and start registers, which the top's run signal makes redundant;
+  in the partition, a pointer value reachable only from a start without
+  a sol word and two SRAM read-enable changes with identical port traces.
+  At a release, where only the design's own bench counts, the partition
+  reaches 66.7% of its mutants, below the 85% bar.
+- The scan shift simulation and the flat timing script have run only on
+  stitched copies of placed netlists, not on final netlists with
+  parasitics. The divider's start from a random state (review item R11)
+  is not simulated: a four-state simulation cannot show it.
+- The top's south band is now about 120 um high, which leaves less Metal5
+  for the top's east-west supply than the plan assumed; the top's IR run
+  must confirm it.
