@@ -9,6 +9,8 @@ LEVELS = {"pcu_chan": "chan", "fenugreek_pcu": "top"}
 MAX_UTILIZATION = 0.70
 MAX_PAIR_CHANNEL_UM = 40.0
 MAX_GROUP_SHARE = 0.25
+# units of the top that shift with a partition group (specification, Clocks and modes)
+UNIT_GROUPS = {"u_pending": 1, "u_patch_fifo": 2, "u_cut": 3}
 SRAM_CHANNEL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_FIFO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_MERGE = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -261,7 +263,11 @@ def group_shares(top_netlist, partition_netlist):
     groups = [partition] * 4 + [0]
     for name in netlist_flops(top_netlist):
         match = re.match(r"u_pipe(\d)\.", name)
-        groups[int(match.group(1)) if match else 4] += 1
+        unit = name.split(".")[0]
+        if match:
+            groups[int(match.group(1))] += 1
+        else:
+            groups[UNIT_GROUPS.get(unit, 4)] += 1
     total = sum(groups)
     shares = [count / total for count in groups]
     detail = ", ".join(f"group {index} {count} ({share:.1%})" for index, (count, share) in enumerate(zip(groups, shares)))

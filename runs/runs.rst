@@ -73,3 +73,12 @@ partitions.
      - 0
      - 242,781 um2
      - `Partition routed <partition_route.rst>`_
+   * - ``fenugreek_pcu``
+     - placement on the routed partition's view (partition 1,141.56 um high)
+     - +0.134 ns
+     - 0
+     - -0.692 ns (before the tree)
+     - 
+     - 
+     - 
+     - `Placement of both levels <placement.rst>`_

@@ -42,3 +42,22 @@ The IR figure of this run (0.052%) was taken with every TopMetal1 pin of
 the partition fed. The configuration now feeds the partition only at the
 strap pair over its centre, as the chip will; that run was not made in
 this session.
+
+Recorded run
+------------
+
+The flow was rebuilt from synthesis with ``make chan-final THREADS=8`` and
+gave the same global-route and final figures, and ``signoff run
+signoff/pcu_chan.toml --record`` repeated the setup and hold slacks to the
+picosecond. That run fed the partition at the centre tap alone::
+
+    fail drop/VDD: 0.97175 % (at most 0.6), 11.7 mV at clkbuf_6_58_0_clk_regs (1156.08, 287.787)
+    fail drop/VSS: 1.0159 % (at most 0.6), 12.2 mV at clkbuf_leaf_188_clk_regs (1179.12, 291.449)
+
+The worst points are at the east edge of the logic column, 550 um from
+the tap. The partition's TopMetal1 straps are joined east-west over the
+logic only by the Metal1 rails, because the Metal5 straps there were
+dropped when the grid generator stopped on them (see *Placement of both
+levels*); Metal5 straps over the logic column are the fix to try. The
+run's main figures are in ``runs/signoff.csv``, written by the sign-off
+command's ``--record``.

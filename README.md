@@ -28,7 +28,7 @@ item stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.594 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml` |
 | hold, `pcu_chan` | slack 0 at every corner | +0.025 ns (fast, shift) | same |
-| `clk_pix` setup, top | 8.695 ns | +0.34 ns, placed, ideal clocks (estimate) | run record *Placement of both levels* |
+| `clk_pix` setup, top | 8.695 ns | +0.134 ns, placed on the routed partition's view, ideal clocks (estimate) | `make top-report THREADS=8` |
 | throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
 | bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
 | coverage, lines and branches | 90% | passes at both levels (partition 99.1% / 99.0%) | same |
@@ -36,11 +36,11 @@ item stands in `signoff/pending` with its figure.
 | mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
 | cells, `pcu_chan` | 32,000 | 11,743 synthesized, 16,750 placed | `signoff run signoff/pcu_chan.toml` |
 | cells, top | 26,000 | 18,955 synthesized (`PENDING_ENTRIES` = 8) | run record *Placement of both levels* |
-| IR drop, `pcu_chan` | 0.6% | 0.052% (0.62 mV) fed at all its TopMetal1 pins; not yet rerun fed at the centre tap alone | `signoff run signoff/pcu_chan.toml` |
+| IR drop, `pcu_chan` | 0.6% | 0.97% VDD, 1.02% VSS fed at the centre tap alone (open); 0.052% fed at every TopMetal1 pin | `signoff run signoff/pcu_chan.toml` |
 | DRC and LVS, `pcu_chan` | clean | clean | same |
 | antennas, `pcu_chan` | none | 49 nets (open) | same |
 | hold buffers, `pcu_chan` | under 10% of cell area | 4.47% | run record *Partition routed* |
-| flat utilization | 53% at the start | 51.0% placed (with the 1,000 um partition) | run record *Placement of both levels* |
+| flat utilization | 53% at the start | 51.3% placed | `make top-check` |
 | shift-group share | 25% per edge | at most 22.9% (stitched chains) | run record *Scan stitching* |
 | top: hold, IR, DRC, LVS, antennas | clean | not yet run | |
 
@@ -91,9 +91,10 @@ clock tree, which does not yet reach the partitions' clock pins.
 - Everything in `signoff/pending`: the partition's antenna, setup,
   clock-slew and electrical misses, and every check of the top, which
   is not routed yet.
-- The partition's IR figure was measured with every TopMetal1 pin fed;
-  the configuration now feeds it at the centre tap alone, as the chip
-  will, and that run has not been made yet.
+- Fed at the chip's centre tap alone, the partition drops 0.97% (VDD)
+  and 1.02% (VSS) against 0.6%: its TopMetal1 straps are joined east-west
+  only by the Metal1 rails over the logic, since the Metal5 straps there
+  were dropped when the grid generator stopped on them.
 - Mutant survivors: at the top, an extra row read on one bank, the
   scan-enable hold on one merge-table write enable and the partitions'
   reset and start registers, which the top's run signal makes redundant;
