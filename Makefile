@@ -25,6 +25,7 @@ bench-chan:
 	signoff run signoff/pcu_chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench.pcu_chan
 
 include flow/flow.mk
+-include $(wildcard checks/*.mk)
 
 # constraints and taps before routing, on the placed partition and the synthesized top
 early: chan-place top-synth

@@ -4,6 +4,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
@@ -132,9 +133,11 @@ if {$overflow} {
   error "global routing left $overflow cells over capacity"
 }
 
-# repair on global-route parasitics
+# Repair on global-route parasitics, with margins for the detours that the
+# detailed router takes round the SRAMs: a 10% margin here left SRAM output
+# registers at 423 fF after extraction.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
@@ -172,4 +175,4 @@ check_antennas -report_file $reports/5_2_antennas.rpt
 set summary [open $reports/5_2_route.rpt w]
 puts $summary "drc_markers [markers $reports/5_2_route_drc.rpt]"
 close $summary
-write_db $out/5_route.odb
+write_db $out/5_2_route.odb

@@ -18,6 +18,12 @@ gds = "build/pcu_chan/6_final.gds"
 lib = { slow = "build/pcu_chan/pcu_chan_slow.lib", typical = "build/pcu_chan/pcu_chan_typ.lib", fast = "build/pcu_chan/pcu_chan_fast.lib" }
 report = "build/signoff/pcu_chan/report.json"
 
+# the chip's five taps per rail on the long centreline: the centre strap pair
+# of each partition and the pair nearest the block's centre
+[power]
+sources.VDD = [["TopMetal1", 646.08, 650.16], ["TopMetal1", 1878.72, 650.16], ["TopMetal1", 3162.72, 650.16], ["TopMetal1", 4498.08, 650.16], ["TopMetal1", 5730.72, 650.16]]
+sources.VSS = [["TopMetal1", 620.40, 650.16], ["TopMetal1", 1853.04, 650.16], ["TopMetal1", 3188.40, 650.16], ["TopMetal1", 4523.76, 650.16], ["TopMetal1", 5756.40, 650.16]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fenugreek_pcu.func.sdc"]

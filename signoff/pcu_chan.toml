@@ -17,10 +17,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# fed only at the chip's tap, a TopMetal1 strap pair at the partition's centre
+# fed only at the chip's tap, on the TopMetal1 strap pair at the partition's
+# centre where the block's long centreline crosses it (the partition sits
+# 139.86 um above the top's origin)
 [power]
-sources.VDD = [["TopMetal1", 625.92, 570.78]]
-sources.VSS = [["TopMetal1", 600.24, 570.78]]
+sources.VDD = [["TopMetal1", 625.92, 510.30]]
+sources.VSS = [["TopMetal1", 600.24, 510.30]]
 
 [[mode]]
 name = "func"
