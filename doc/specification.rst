@@ -392,23 +392,60 @@ The block is a 5:1 strip with the sensor receiver on the north and the
 patch link on the south. From west to east it holds ``u_chan0`` and
 ``u_chan1`` (placed R0), the top's centre region, and ``u_chan2`` and
 ``u_chan3`` (placed MY), so that each partition's interface side faces the
-centre. Sizes, until the outline is fixed at RTL freeze:
+centre. The outline was fixed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Plan size
+     - Size
+   * - die
+     - 6,376.80 x 1,300.32 um (4.90:1)
    * - core
-     - 6,320 x 1,260 um
+     - 6,336.48 x 1,262.52 um, 20.16 um and 18.90 um inside the die
    * - partition
-     - 1,200.48 x 1,141.56 um, against the north edge
+     - 1,200.48 x 1,141.56 um, against the core's north edge
    * - channel between the partitions of a pair
-     - at most 40 um
+     - 32.16 um
    * - centre region
-     - about 1,400 um wide
+     - 1,470.24 um wide
    * - south band under the partitions
-     - about 120 um high
+     - 120.96 um high
+
+The outline follows from the synthesized area of every level over the top's
+core (synthesis of the frozen RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - four partitions' standard cells (174,306 um2 each)
+     - 697,225 um2
+   * - the top's standard cells
+     - 306,692 um2
+   * - sixteen 512x64 SRAMs (784.48 x 191.34 um)
+     - 2,401,638 um2
+   * - two 512x32 and two 256x32 two-port SRAMs
+     - 493,834 um2
+   * - total
+     - 3,899,389 um2
+   * - core
+     - 7,999,933 um2
+   * - starting utilization
+     - 48.7%
+
+The starting target of 53% on a 5:1 outline asks for a core of about
+6,065 x 1,213 um. That core cannot hold a partition and the south band
+below it, because the partition's height is set by its four SRAM strips
+and two logic bands of about 184 um, which were widened from 115 um after
+the first global route of the partition overflowed. The outline is
+therefore as tall as the partition, the south band and the core margins
+need, and as wide as the four partitions, two pair channels and the centre
+region need. It misses the utilization target (48.7% against 53% at
+synthesis, 51.3% on the placed netlists) and is 4.90:1 rather than 5:1; a
+5:1 die of the same height would be 125 um wider and lower still in
+utilization. The miss is listed among the open items of the sign-off.
 
 In a partition the four line-buffer SRAMs (784.48 x 191.34 um each) are
 stacked as horizontal strips against the outer side. Their pins lie on one
@@ -436,3 +473,12 @@ power is shared between the levels, since their drops add: 0.6% for the
 partition and 1.0% for the top at the workload's own power (0.75% and
 1.25% at 1.25 times). The top gets the larger share because the south
 band is fed over millimetres of Metal5 from the centre tap.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 621341c, together with the outline above. The
+RTL and the testbenches under ``rtl/`` and ``tb/`` change after it only for
+a failing test, a report or a review finding, which is named in the commit
+that makes the change. Coverage of lines and branches is held to 90% at both
+levels from the freeze on, by the sign-off command's coverage check in CI.

@@ -33,6 +33,16 @@ set ::clock_tree_built 1
 read_sdc $out/abstract_$corner.sdc
 
 write_timing_model -library_name pcu_chan_$corner $out/pcu_chan_$corner.lib
+
+# mean clock arrival at the registers, which the top's tree allows for
+set total 0.0
+set pins [all_registers -clock_pins]
+foreach pin $pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set insertion [open $out/pcu_chan_$corner.insertion w]
+puts $insertion [format %.4f [expr {$total / [llength $pins]}]]
+close $insertion
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/pcu_chan.lef
 }

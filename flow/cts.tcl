@@ -15,6 +15,19 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
+# The partitions' clock pins must lead the top's registers by the
+# partition's own insertion delay, which the tree builder does not aim for.
+# They leave their nets here and are hung on the built tree below.
+set block [ord::get_db_block]
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(FLOW_GRID_MACROS)} continue
+  set iterm [$inst findITerm clk]
+  lappend partition_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+
 # the kit's fanout limit of 8 binds the tree's leaves too
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
@@ -97,6 +110,86 @@ foreach net [$block getNets] {
   }
 }
 puts "moved $rehung registers from trunk nets to leaf nets"
+
+# Each partition's clock pin gets a buffer of its own beside it, fed from the
+# buffer of its group's tree whose arrival, with an estimate of the wire and
+# the new buffer, comes nearest to the mean arrival at the top's registers
+# less the partition's insertion delay (from its view's corner run).
+if {[llength $partition_clocks]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set source [open $::env(FLOW_PARTITION_INSERTION)]
+  set insertion [string trim [read $source]]
+  close $source
+
+  set trees {}
+  set arrivals {}
+  foreach entry $partition_clocks {
+    set root [lindex $entry 1]
+    set buffers {}
+    set nets [list $root]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        if {[string match clkbuf* [$inst getName]]} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend arrivals [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        }
+      }
+    }
+    lappend trees $buffers
+  }
+  set mean 0.0
+  foreach arrival $arrivals {
+    set mean [expr {$mean + $arrival}]
+  }
+  set mean [expr {$mean / [llength $arrivals]}]
+  set target [expr {$mean - $insertion}]
+  puts [format "partition clock target %.3f ns: register mean %.3f ns over %d pins, partition insertion %s ns" $target $mean [llength $arrivals] $insertion]
+
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set wire_ns_per_um 0.0001
+  set buffer_ns 0.12
+  foreach entry $partition_clocks buffers $trees {
+    lassign $entry inst root
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_error 1e9
+    foreach buffer $buffers {
+      set net [[$buffer findITerm X] getNet]
+      if {[llength [$net getITerms]] > 8} continue
+      lassign [$buffer getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+      set error [expr {abs($arrival + $distance * $wire_ns_per_um + $buffer_ns - $target)}]
+      if {$error < $best_error} {
+        set best $buffer
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+    set name [$inst getName]
+    set driver [odb::dbInst_create $block $buffer_master "partition_clock_$name"]
+    set net [odb::dbNet_create $block "partition_clock_net_$name"]
+    $net setSigType CLOCK
+    set side [expr {$pin_y < ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? -1 : 1}]
+    $driver setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y + $side * [ord::microns_to_dbu 12.0]}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$best findITerm X] getNet]
+    [$driver findITerm X] connect $net
+    [$inst findITerm clk] connect $net
+    puts [format "%s clock from %s at %.3f ns (estimate off by %.3f ns)" $name [$best getName] $best_arrival $best_error]
+  }
+  global_connect
+}
 detailed_placement
 
 # port budgets count from the built tree, so the constraints are read again

@@ -53,6 +53,7 @@ top_TOP_LAYER := TopMetal1
 top_GRID_MACROS := $(SRAM_FIFO) $(SRAM_MERGE)
 top_STRAP_OFFSET := 7.1
 top_PARTITION_CHAINS := $(chan_OUT)/scan_chains.txt
+top_PARTITION_INSERTION := $(chan_OUT)/pcu_chan_slow.insertion
 top_GDS := $(KIT_GDS) $(FLOW_SRAM)/gds/$(SRAM_FIFO).gds $(FLOW_SRAM)/gds/$(SRAM_MERGE).gds
 top_BLOCK_GDS := $(chan_OUT)/6_final.gds
 
@@ -126,15 +127,21 @@ $($(1)_OUT)/3_scan.odb: $($(1)_OUT)/3_scan.inputs
 	$(OPENROAD) -python flow/scan_stitch.py --odb $($(1)_OUT)/3_place.odb --out $($(1)_OUT)/3_scan.odb --chains $($(1)_OUT)/scan_chains.txt \
 	  $(if $($(1)_PARTITION_CHAINS),--partition-chains $($(1)_PARTITION_CHAINS)) > $($(1)_OUT)/3_scan.log 2>&1 || (tail -20 $($(1)_OUT)/3_scan.log; exit 1)
 
-$($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/3_scan.odb FORCE
+$($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/3_scan.odb $($(1)_PARTITION_INSERTION) FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
-	$(call level_env,$(1)) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
+	$(call level_env,$(1)) FLOW_PARTITION_INSERTION=$($(1)_PARTITION_INSERTION) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
 
-$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
+$($(1)_OUT)/5_2_route.inputs: flow/corners.tcl flow/route.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
+	$$(call stage_inputs,$(1))
+$($(1)_OUT)/5_2_route.odb: $($(1)_OUT)/5_2_route.inputs
+	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_2_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_2_route.log; exit 1)
+
+# repair on extracted parasitics, antenna rounds, detailed route of the changes
+$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/eco.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/5_2_route.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
-	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_route.log; exit 1)
+	$(call level_env,$(1)) $(OPENROAD) flow/eco.tcl > $($(1)_OUT)/5_3_eco.log 2>&1 || (tail -20 $($(1)_OUT)/5_3_eco.log; exit 1)
 
 $($(1)_OUT)/6_final.inputs: flow/corners.tcl flow/final.tcl flow/stream.py flow/scan_stitch.py $($(1)_OUT)/5_route.odb $($(1)_GDS) $($(1)_BLOCK_GDS) FORCE
 	$$(call stage_inputs,$(1))
@@ -167,7 +174,8 @@ $(chan_OUT)/scan_chains.txt: $(chan_OUT)/3_scan.odb ;
 # partition abstract for the top from the routed partition: one corner per session
 $(chan_OUT)/abstract.inputs: flow/abstract.tcl $(chan_SDC) $(chan_OUT)/6_final.odb FORCE
 	$(call stage_inputs,chan)
-chan_VIEWS := $(chan_OUT)/pcu_chan.lef $(chan_OUT)/pcu_chan_slow.lib $(chan_OUT)/pcu_chan_fast.lib $(chan_OUT)/pcu_chan_typ.lib
+chan_VIEWS := $(chan_OUT)/pcu_chan.lef $(chan_OUT)/pcu_chan_slow.lib $(chan_OUT)/pcu_chan_fast.lib $(chan_OUT)/pcu_chan_typ.lib \
+  $(chan_OUT)/pcu_chan_slow.insertion
 $(chan_VIEWS) &: $(chan_OUT)/abstract.inputs
 	for corner in slow fast typ; do \
 	  $(call level_env,chan) FLOW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(chan_OUT)/abstract_$$corner.log 2>&1 || exit 1; \
