@@ -32,19 +32,54 @@ pdngen
 # The chip feeds each rail at one strap pair per partition, so the columns
 # are joined east-west by Metal5 straps, connected to TopMetal1 only. They
 # run parallel to the rails, each centred between two rails, so that they
-# clear the rails' via stacks. They form a second grid over the same
-# columns: with the rails in one grid, pdngen takes Metal5 as the rails' next
-# layer and stops on channels that it cannot repair (PDN-0179).
-set row_um 3.78
-set join_offset [expr {1.5 * $row_um}]
+# clear the rails' via stacks, and they stop short of every macro: over the
+# SRAMs the macro grids already join the columns and Metal5 is the only
+# layer left for signals. pdngen can neither leave out macros from a core
+# grid's straps nor take them with the rails in one grid, where it stops on
+# channels that it cannot repair (PDN-0179), so the straps are drawn here and
+# pdngen adds only their vias.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set core [$block getCoreArea]
+set row [ord::microns_to_dbu 3.78]
+set half_width [ord::microns_to_dbu 1.0]
+set halo [ord::microns_to_dbu 2.0]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach net {VDD VSS} first {1.5 3.5} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  for {set y [expr {[$core yMin] + round($first * $row)}]} {$y + $half_width <= [$core yMax]} {incr y [expr {4 * $row}]} {
+    set low [expr {$y - $half_width}]
+    set high [expr {$y + $half_width}]
+    set cuts {}
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$y0 < $high && $y1 > $low} {
+        lappend cuts [list $x0 $x1]
+      }
+    }
+    set x [$core xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut x0 x1
+      if {$x0 > $x} {
+        odb::dbSBox_create $wire $metal5 $x $low $x0 $high STRIPE
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$core xMax]} {
+      odb::dbSBox_create $wire $metal5 $x $low [$core xMax] $high STRIPE
+    }
+  }
+}
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name join -voltage_domains CORE
-add_pdn_stripe -grid join -layer Metal5 -width 2.0 -pitch [expr {4 * $row_um}] -offset $join_offset \
-  -spacing [expr {2 * $row_um - 2.0}] -starts_with POWER
-add_pdn_stripe -grid join -layer TopMetal1 -width 10.0 -pitch $::env(FLOW_STRAP_PITCH) -offset $::env(FLOW_STRAP_OFFSET) \
-  -spacing [expr {$::env(FLOW_STRAP_PITCH) / 2 - 10.0}] -starts_with POWER -extend_to_boundary
+define_pdn_grid -name join -existing
 add_pdn_connect -grid join -layers {Metal5 TopMetal1}
 pdngen
 
