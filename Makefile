@@ -64,7 +64,14 @@ flat-timing:
 	done
 
 .PHONY: signoff
+# every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks; only SIGNOFF PASS at both levels and passing checks
+# let it succeed, and -k runs every check before the verdict
 signoff: chan-final chan-abstract top-final
-	signoff run signoff/pcu_chan.toml -j $(THREADS)
-	signoff run signoff/fenugreek_pcu.toml -j $(THREADS)
-	$(MAKE) scan-sim flat-timing fourstate
+	status=0; \
+	for level in pcu_chan fenugreek_pcu; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) | tee $(BUILD)/signoff_$$level.txt; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.txt || status=1; \
+	done; \
+	$(MAKE) -k scan-sim scan-random flat-timing fourstate check-physical check-port-skew || status=1; \
+	exit $$status

@@ -15,8 +15,8 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # the TopMetal1 columns are symmetric about the block's centre line and reach
 # its edges, so that a mirrored partition offers the top the same pin columns
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch $::env(FLOW_STRAP_PITCH) -offset $::env(FLOW_STRAP_OFFSET) \
-  -spacing [expr {$::env(FLOW_STRAP_PITCH) / 2 - 10.0}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch $::env(FLOW_STRAP_PITCH) -offset $::env(FLOW_STRAP_OFFSET) \
+  -spacing [expr {$::env(FLOW_STRAP_PITCH) / 2 - 5.0}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # the memories' supply pins run upright on Metal4 and are crossed by Metal5

@@ -50,9 +50,14 @@ if {$diodes} {
 # Two SRAMs placed back to back leave no vertical routing between the logic
 # bands on either side, and the global router does not find the way round
 # them. A net with pins in both bands gets a buffer for its far pins just
-# beyond the stack's open end, so that its route runs round the stack.
+# beyond the stack's open end, so that its route runs round the stack. The
+# SRAMs' own pins lie just inside their facing edges, and clock nets (the
+# tree builder's and the hold buffers' alike) are treated the same way, with
+# a clock buffer.
 set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set margin [ord::microns_to_dbu 12.0]
+set edge [ord::microns_to_dbu 5.0]
 set detours 0
 set macros {}
 foreach inst [$block getInsts] {
@@ -64,7 +69,7 @@ foreach low $macros {
     set b [$high getBBox]
     if {[$a xMin] != [$b xMin] || [$a xMax] != [$b xMax] || abs([$b yMin] - [$a yMax]) > [ord::microns_to_dbu 1.0]} continue
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
       set below {}
       set above {}
       set driver_side ""
@@ -73,7 +78,7 @@ foreach low $macros {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$x > [$a xMax] + $margin} continue
-        set side [expr {$y <= [$a yMin] ? "below" : ($y >= [$b yMax] ? "above" : "")}]
+        set side [expr {$y <= [$a yMin] + $edge ? "below" : ($y >= [$b yMax] - $edge ? "above" : "")}]
         if {$side eq ""} continue
         lappend $side $iterm
         if {[$iterm isOutputSignal]} { set driver_side $side }
@@ -85,7 +90,12 @@ foreach low $macros {
       set far [expr {$driver_side eq "below" ? $above : $below}]
       set y [expr {$driver_side eq "below" ? [$b yMax] + $margin : [$a yMin] - $margin}]
       set inner [odb::dbNet_create $block "detour_net_$detours"]
-      set cell [odb::dbInst_create $block $buffer "detour_$detours"]
+      if {[$net getSigType] eq "CLOCK"} {
+        $inner setSigType CLOCK
+        set cell [odb::dbInst_create $block $clock_buffer "detour_$detours"]
+      } else {
+        set cell [odb::dbInst_create $block $buffer "detour_$detours"]
+      }
       $cell setLocation [expr {[$a xMax] + $margin}] $y
       $cell setPlacementStatus PLACED
       foreach iterm $far {
