@@ -52,12 +52,13 @@ FLAT_CORNERS ?= slow fast
 flat-timing:
 	mkdir -p $(BUILD)/flat_timing
 	for corner in $(FLAT_CORNERS); do \
+	  corner_name=$$(case $$corner in slow) echo slow_1p08V_125C ;; fast) echo fast_1p32V_m40C ;; esac); \
 	  for mode in $(FLAT_MODES); do \
 	    echo "set argv {-corner $$corner -mode $$mode \
 	      -top $(BUILD)/fenugreek_pcu/6_final.v -partition $(BUILD)/pcu_chan/6_final.v \
 	      -sdc constraints/fenugreek_pcu.$$mode.sdc \
-	      -top_spef $(BUILD)/signoff/fenugreek_pcu/parasitics/$$corner.spef \
-	      -partition_spef $(BUILD)/signoff/pcu_chan/parasitics/$$corner.spef}; source flow/flat_timing.tcl" \
+	      -top_spef $(BUILD)/signoff/fenugreek_pcu/parasitics/$$corner_name.spef \
+	      -partition_spef $(BUILD)/signoff/pcu_chan/parasitics/$$corner_name.spef}; source flow/flat_timing.tcl" \
 	    | sta -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $(BUILD)/flat_timing/$$mode.$$corner.rpt || exit 1; \
 	    grep '^summary' $(BUILD)/flat_timing/$$mode.$$corner.rpt; \
 	  done; \

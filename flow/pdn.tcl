@@ -51,9 +51,9 @@ foreach inst [$block getInsts] {
     lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-foreach net {VDD VSS} first {1.5 3.5} {
+foreach net {VDD VSS} first {1.5 5.5} {
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  for {set y [expr {[$core yMin] + round($first * $row)}]} {$y + $half_width <= [$core yMax]} {incr y [expr {4 * $row}]} {
+  for {set y [expr {[$core yMin] + round($first * $row)}]} {$y + $half_width <= [$core yMax]} {incr y [expr {8 * $row}]} {
     set low [expr {$y - $half_width}]
     set high [expr {$y + $half_width}]
     set cuts {}

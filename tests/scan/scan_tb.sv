@@ -192,6 +192,75 @@ module scan_tb;
         end
   endtask
 
+  // random divider start
+
+  // The kit's flops keep their state in UDPs, which cannot be deposited, so
+  // each divider flop's D pin is forced for one clk_test edge instead.
+  localparam int SETTLE_CYCLES = 5;
+  localparam int WATCH_CYCLES = 3 * GROUPS;
+
+  `include "divider.svh"
+
+  function automatic logic [GROUPS-1:0] next_group(input logic [GROUPS-1:0] state);
+    return {state[GROUPS-2:0], state[GROUPS-1]};
+  endfunction
+
+  // clk_test cycles until a single group clock is high and moves up one
+  // group each cycle, -1 if the group clocks never get there
+  task automatic start_divider(input logic [GROUPS-1:0] state, output int settled);
+    logic [GROUPS-1:0] seen [WATCH_CYCLES + 1];
+
+    @(negedge clk_test) divider_load = state;
+    force_divider();
+    for (int cycle = 0; cycle <= WATCH_CYCLES; cycle++) begin
+      @(posedge clk_test) #0.5;
+      if (cycle == 0) release_divider();
+      #0.5 seen[cycle] = clk_shift;
+    end
+    if (seen[0] !== state)
+      report($sformatf("divider took %b when forced to %b", seen[0], state));
+
+    settled = -1;
+    for (int cycle = WATCH_CYCLES; cycle >= 0; cycle--) begin
+      if ($isunknown(seen[cycle]) || $countones(seen[cycle]) != 1) break;
+      if (cycle < WATCH_CYCLES && seen[cycle + 1] !== next_group(seen[cycle])) break;
+      settled = cycle;
+    end
+  endtask
+
+  // every divider state in a random order; the chains then run from the last
+  task automatic random_divider_starts();
+    int order [1 << GROUPS];
+    int settled;
+    int slowest = 0;
+    int recovered = 0;
+
+    @(negedge clk_test) test_mode = 1'b1;
+    repeat (3) @(posedge clk_test);
+
+    for (int state = 0; state < (1 << GROUPS); state++) order[state] = state;
+    for (int last = (1 << GROUPS) - 1; last > 0; last--) begin
+      int pick = $urandom % (last + 1);
+      int kept = order[last];
+
+      order[last] = order[pick];
+      order[pick] = kept;
+    end
+
+    foreach (order[index]) begin
+      start_divider(order[index], settled);
+      if (settled < 0) $display("divider start %b: never settled", order[index][GROUPS-1:0]);
+      else $display("divider start %b: settled after %0d clk_test cycles", order[index][GROUPS-1:0], settled);
+      if (settled < 0 || settled > SETTLE_CYCLES)
+        report($sformatf("divider start %b did not settle within %0d clk_test cycles", order[index][GROUPS-1:0], SETTLE_CYCLES));
+      else
+        recovered++;
+      if (settled > slowest) slowest = settled;
+    end
+    $display("divider settled from %0d of %0d states, the slowest after %0d clk_test cycles, limit %0d",
+             recovered, 1 << GROUPS, slowest, SETTLE_CYCLES);
+  endtask
+
   initial begin
     #((5 * MAX_LENGTH + 1000) * GROUPS * TEST_PERIOD);
     report("watchdog: the sequence did not finish");
@@ -204,9 +273,17 @@ module scan_tb;
 
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
-    // divider start: cleared while test_mode is low, then free-running
-    repeat (4) @(posedge clk_test);
-    @(negedge clk_test) test_mode = 1'b1;
+    if ($test$plusargs("random_divider")) begin
+      random_divider_starts();
+      if (errors) begin
+        $display("SCAN FAIL: %0d errors", errors);
+        $finish;
+      end
+    end else begin
+      // divider start: cleared while test_mode is low, then free-running
+      repeat (4) @(posedge clk_test);
+      @(negedge clk_test) test_mode = 1'b1;
+    end
     repeat (START_CYCLES) @(posedge clk_test);
     @(posedge clk_shift[GROUPS-1]);
     #2;
@@ -254,6 +331,29 @@ module scan_tb;
     if (errors == 0) $display("SCAN PASS");
     else $display("SCAN FAIL: %0d errors", errors);
     $finish;
+  end
+
+  // activity dump for the IR analysis in shift mode
+
+  // +vcd=FILE dumps the block for +vcd_rounds=N rounds of all five groups,
+  // from the end of the first load on, ahead of the reset pulses
+  initial begin
+    string vcd_file;
+    int vcd_rounds;
+
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      if (!$value$plusargs("vcd_rounds=%d", vcd_rounds)) vcd_rounds = 100;
+      if (vcd_rounds < 1 || vcd_rounds >= MAX_LENGTH / 2)
+        report($sformatf("+vcd_rounds=%0d outside 1 to %0d", vcd_rounds, MAX_LENGTH / 2 - 1));
+      else begin
+        wait (running);
+        repeat (MAX_LENGTH + MARGIN_ROUNDS) @(posedge clk_shift[GROUPS-1]);
+        $dumpfile(vcd_file);
+        $dumpvars(0, dut);
+        repeat (vcd_rounds) @(posedge clk_shift[GROUPS-1]);
+        $dumpoff;
+      end
+    end
   end
 
 endmodule
