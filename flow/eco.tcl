@@ -1,16 +1,9 @@
-source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(FLOW_OUT)/5_2_route.odb
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-source $::env(FLOW_DIR)/scan_enable.tcl
-
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
+# Repair on extracted parasitics in the routing session: a routed database
+# read back into a new session gave the detailed router over 100,000 false
+# shorts and min-area faults on the kept wires, so the rounds below stay in
+# the session that routed them.
 set out $::env(FLOW_OUT)
 set reports $out/reports
-file mkdir $reports
 
 # extracted parasitics of the routed database
 define_process_corner -ext_model_index 0 X
@@ -31,7 +24,7 @@ proc pin_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -49,7 +42,8 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
-# nets whose pins changed or moved lose their wires and are routed again
+# nets whose pins changed, moved or were resized lose their wires and are
+# routed again
 set after [pin_signatures]
 set rerouted 0
 dict for {name pins} $after {
@@ -60,6 +54,7 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
+
 puts "rerouting $rerouted nets"
 global_route -end_incremental
 global_connect
@@ -84,4 +79,3 @@ close $source
 puts $summary "rerouted_nets $rerouted"
 puts $summary "antenna_rounds $antenna_rounds"
 close $summary
-write_db $out/5_route.odb

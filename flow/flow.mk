@@ -132,16 +132,10 @@ $($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl $($
 $($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
 	$(call level_env,$(1)) FLOW_PARTITION_INSERTION=$($(1)_PARTITION_INSERTION) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
 
-$($(1)_OUT)/5_2_route.inputs: flow/corners.tcl flow/route.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
-	$$(call stage_inputs,$(1))
-$($(1)_OUT)/5_2_route.odb: $($(1)_OUT)/5_2_route.inputs
-	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_2_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_2_route.log; exit 1)
-
-# repair on extracted parasitics, antenna rounds, detailed route of the changes
-$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/eco.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/5_2_route.odb FORCE
+$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/eco.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
-	$(call level_env,$(1)) $(OPENROAD) flow/eco.tcl > $($(1)_OUT)/5_3_eco.log 2>&1 || (tail -20 $($(1)_OUT)/5_3_eco.log; exit 1)
+	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_route.log; exit 1)
 
 $($(1)_OUT)/6_final.inputs: flow/corners.tcl flow/final.tcl flow/stream.py flow/scan_stitch.py $($(1)_OUT)/5_route.odb $($(1)_GDS) $($(1)_BLOCK_GDS) FORCE
 	$$(call stage_inputs,$(1))

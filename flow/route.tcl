@@ -186,3 +186,6 @@ set summary [open $reports/5_2_route.rpt w]
 puts $summary "drc_markers [markers $reports/5_2_route_drc.rpt]"
 close $summary
 write_db $out/5_2_route.odb
+
+source $::env(FLOW_DIR)/eco.tcl
+write_db $out/5_route.odb
