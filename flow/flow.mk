@@ -132,7 +132,7 @@ $($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl $($
 $($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
 	$(call level_env,$(1)) FLOW_PARTITION_INSERTION=$($(1)_PARTITION_INSERTION) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
 
-$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/eco.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
+$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
 	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_route.log; exit 1)

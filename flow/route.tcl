@@ -143,11 +143,12 @@ if {$overflow} {
   error "global routing left $overflow cells over capacity"
 }
 
-# Repair on global-route parasitics, with margins for the detours that the
-# detailed router takes round the SRAMs: a 10% margin here left SRAM output
-# registers at 423 fF after extraction.
+# Repair on global-route parasitics. The detailed router's detours round the
+# SRAMs add up to twice the estimated load on the SRAM output registers' long
+# nets (423 fF extracted against 300 fF with a 10% margin here), so long wires
+# are split as well.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
@@ -187,5 +188,24 @@ puts $summary "drc_markers [markers $reports/5_2_route_drc.rpt]"
 close $summary
 write_db $out/5_2_route.odb
 
-source $::env(FLOW_DIR)/eco.tcl
+# Antennas are judged on the detailed wires, where the detours round the
+# SRAMs break ratios that the global route met. Each round adds diodes and
+# routes the touched nets again in this session: a routed database read back
+# into a new session gave the detailed router over 100,000 false shorts and
+# min-area faults on its kept wires, and repair on extracted parasitics after
+# detailed routing stops on the estimator's state (EST-0104).
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $reports/5_3_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $reports/5_3_antennas.rpt
+global_connect
+set summary [open $reports/5_2_route.rpt a]
+puts $summary "antenna_rounds $antenna_rounds"
+if {$antenna_rounds} {
+  puts $summary "drc_markers_after_antenna_rounds [markers $reports/5_3_antenna_drc.rpt]"
+}
+close $summary
 write_db $out/5_route.odb
