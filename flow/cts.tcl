@@ -37,6 +37,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 # SRAM clock pins moves to the middle of those pins.
 set block [ord::get_db_block]
 set moved 0
+set sram_buffers {}
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -63,6 +64,7 @@ foreach net [$block getNets] {
   set master [$driver getMaster]
   $driver setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
   $driver setPlacementStatus PLACED
+  lappend sram_buffers $driver
   incr moved
 }
 puts "moved $moved SRAM clock buffers to their pins"
@@ -111,14 +113,103 @@ foreach net [$block getNets] {
 }
 puts "moved $rehung registers from trunk nets to leaf nets"
 
+# arrivals on the built tree, before legalisation
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# mean arrival at the registers below a net, through the tree's buffers
+proc register_arrivals {root} {
+  set arrivals {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkbuf* [$inst getName]] || [string match detour* [$inst getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend arrivals [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# Of the buffers in a tree that have room under the fanout limit, the one
+# whose arrival, with an estimate of the wire to a point and a new buffer
+# there, comes nearest to a target.
+set wire_ns_per_um 0.0001
+set buffer_ns 0.12
+proc nearest_arrival {buffers x y target} {
+  set best ""
+  set best_error 1e9
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+    set estimate [expr {[arrival [$buffer getName]/X] + $distance * $::wire_ns_per_um + $::buffer_ns}]
+    if {abs($estimate - $target) < $best_error} {
+      set best $buffer
+      set best_error [expr {abs($estimate - $target)}]
+    }
+  }
+  return [list $best $best_error]
+}
+
+# An SRAM's hold time at the slow corner is up to 0.87 ns, and the tree
+# builder clocked the SRAMs 0.42 ns after their write registers, so that
+# hold failed by 0.24 ns after routing. Each SRAM clock buffer is hung on an
+# earlier buffer of its tree, to arrive 0.7 ns before the tree's mean
+# register arrival; the SRAM writes keep over 3 ns of setup slack with it.
+set sram_lead_ns 0.7
+foreach sram_buffer $sram_buffers {
+  set ancestors {}
+  set net [[$sram_buffer findITerm A] getNet]
+  set root $net
+  while {[set parent [driver_of $net]] ne "" && [string match clkbuf* [$parent getName]]} {
+    lappend ancestors $parent
+    set root [[$parent findITerm A] getNet]
+    set net $root
+  }
+  set target [expr {[mean [register_arrivals $root]] - $sram_lead_ns}]
+  lassign [$sram_buffer getLocation] x y
+  lassign [nearest_arrival $ancestors $x $y $target] best error
+  if {$best eq ""} continue
+  [$sram_buffer findITerm A] disconnect
+  [$sram_buffer findITerm A] connect [[$best findITerm X] getNet]
+  puts [format "%s hung on %s for %.3f ns (estimate off by %.3f ns)" [$sram_buffer getName] [$best getName] $target $error]
+}
+
 # Each partition's clock pin gets a buffer of its own beside it, fed from the
 # buffer of its group's tree whose arrival, with an estimate of the wire and
 # the new buffer, comes nearest to the mean arrival at the top's registers
 # less the partition's insertion delay (from its view's corner run).
 if {[llength $partition_clocks]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  estimate_parasitics -placement
   set source [open $::env(FLOW_PARTITION_INSERTION)]
   set insertion [string trim [read $source]]
   close $source
@@ -127,6 +218,7 @@ if {[llength $partition_clocks]} {
   set arrivals {}
   foreach entry $partition_clocks {
     set root [lindex $entry 1]
+    set arrivals [concat $arrivals [register_arrivals $root]]
     set buffers {}
     set nets [list $root]
     while {[llength $nets]} {
@@ -134,48 +226,25 @@ if {[llength $partition_clocks]} {
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} continue
-        if {[string match clkbuf* [$inst getName]]} {
+        if {![$iterm isOutputSignal] && [string match clkbuf* [$inst getName]]} {
           lappend buffers $inst
           lappend nets [[$inst findITerm X] getNet]
-        } elseif {[[$inst getMaster] isSequential]} {
-          lappend arrivals [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
         }
       }
     }
     lappend trees $buffers
   }
-  set mean 0.0
-  foreach arrival $arrivals {
-    set mean [expr {$mean + $arrival}]
-  }
-  set mean [expr {$mean / [llength $arrivals]}]
+  set mean [mean $arrivals]
   set target [expr {$mean - $insertion}]
   puts [format "partition clock target %.3f ns: register mean %.3f ns over %d pins, partition insertion %s ns" $target $mean [llength $arrivals] $insertion]
 
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-  set wire_ns_per_um 0.0001
-  set buffer_ns 0.12
   foreach entry $partition_clocks buffers $trees {
     lassign $entry inst root
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_error 1e9
-    foreach buffer $buffers {
-      set net [[$buffer findITerm X] getNet]
-      if {[llength [$net getITerms]] > 8} continue
-      lassign [$buffer getLocation] x y
-      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
-      set error [expr {abs($arrival + $distance * $wire_ns_per_um + $buffer_ns - $target)}]
-      if {$error < $best_error} {
-        set best $buffer
-        set best_error $error
-        set best_arrival $arrival
-      }
-    }
+    lassign [nearest_arrival $buffers $pin_x $pin_y $target] best error
     set name [$inst getName]
     set driver [odb::dbInst_create $block $buffer_master "partition_clock_$name"]
     set net [odb::dbNet_create $block "partition_clock_net_$name"]
@@ -186,7 +255,7 @@ if {[llength $partition_clocks]} {
     [$driver findITerm A] connect [[$best findITerm X] getNet]
     [$driver findITerm X] connect $net
     [$inst findITerm clk] connect $net
-    puts [format "%s clock from %s at %.3f ns (estimate off by %.3f ns)" $name [$best getName] $best_arrival $best_error]
+    puts [format "%s clock from %s (estimate off by %.3f ns)" $name [$best getName] $error]
   }
   global_connect
 }

@@ -51,7 +51,26 @@ foreach inst [$block getInsts] {
     lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# a piece that crosses no TopMetal1 strap of its net would float
+proc crosses_column {columns x0 x1 y0 y1} {
+  foreach column $columns {
+    lassign $column cx0 cy0 cx1 cy1
+    if {$cx0 >= $x0 && $cx1 <= $x1 && $cy0 <= $y0 && $cy1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach net {VDD VSS} first {1.5 5.5} {
+  set columns {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   for {set y [expr {[$core yMin] + round($first * $row)}]} {$y + $half_width <= [$core yMax]} {incr y [expr {8 * $row}]} {
     set low [expr {$y - $half_width}]
@@ -66,12 +85,12 @@ foreach net {VDD VSS} first {1.5 5.5} {
     set x [$core xMin]
     foreach cut [lsort -integer -index 0 $cuts] {
       lassign $cut x0 x1
-      if {$x0 > $x} {
+      if {$x0 > $x && [crosses_column $columns $x $x0 $low $high]} {
         odb::dbSBox_create $wire $metal5 $x $low $x0 $high STRIPE
       }
       set x [expr {max($x, $x1)}]
     }
-    if {$x < [$core xMax]} {
+    if {$x < [$core xMax] && [crosses_column $columns $x [$core xMax] $low $high]} {
       odb::dbSBox_create $wire $metal5 $x $low [$core xMax] $high STRIPE
     }
   }
