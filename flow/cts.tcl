@@ -141,7 +141,7 @@ proc register_arrivals {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} continue
-      if {[string match clkbuf* [$inst getName]] || [string match detour* [$inst getName]]} {
+      if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[[$inst getMaster] isSequential]} {
         lappend arrivals [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -182,16 +182,17 @@ proc nearest_arrival {buffers x y target} {
 }
 
 # An SRAM's hold time at the slow corner is up to 0.87 ns, and the tree
-# builder clocked the SRAMs 0.42 ns after their write registers, so that
-# hold failed by 0.24 ns after routing. Each SRAM clock buffer is hung on an
-# earlier buffer of its tree, to arrive 0.7 ns before the tree's mean
-# register arrival; the SRAM writes keep over 3 ns of setup slack with it.
+# builder clocked the SRAMs 0.42 ns after their write registers, through a
+# chain of delay buffers, so that hold failed by 0.24 ns after routing. Each
+# SRAM clock buffer is hung on an earlier buffer of its tree, delay buffers
+# included, to arrive 0.7 ns before the tree's mean register arrival; the
+# SRAM writes keep over 3 ns of setup slack with it.
 set sram_lead_ns 0.7
 foreach sram_buffer $sram_buffers {
   set ancestors {}
   set net [[$sram_buffer findITerm A] getNet]
   set root $net
-  while {[set parent [driver_of $net]] ne "" && [string match clkbuf* [$parent getName]]} {
+  while {[set parent [driver_of $net]] ne "" && [regexp {^(clkbuf|delaybuf)} [$parent getName]]} {
     lappend ancestors $parent
     set root [[$parent findITerm A] getNet]
     set net $root
