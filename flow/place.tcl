@@ -78,7 +78,30 @@ if {[llength $unconstrained]} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
 
-# a buffer at every switching port; inputs under case analysis are left to insert_buffer later
+# The pixel ports run straight down to partition pins under the north edge,
+# where the top has no rows: a port or hold buffer on them lands far away
+# and its nets cross the partitions, which the top cannot route over. A port
+# net that reaches only partition pins is left as it is; the partition's own
+# input buffer stands behind the pin. Scan ports are rewired by stitching.
+set feedthroughs 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![llength [$net getBTerms]] || ![llength [$net getITerms]]} continue
+  if {[string match scan_* [[lindex [$net getBTerms] 0] getName]]} continue
+  set through 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] || [$master getName] in $::env(FLOW_GRID_MACROS)} {
+      set through 0
+    }
+  }
+  if {$through} {
+    $net setDoNotTouch 1
+    incr feedthroughs
+  }
+}
+puts "left $feedthroughs port nets that reach only partition pins unbuffered"
+
+# a buffer at every other switching port; inputs under case analysis are left to insert_buffer later
 buffer_ports -inputs -outputs
 
 global_placement -density $::env(FLOW_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1

@@ -23,6 +23,8 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    # the pixel ports' short stubs from the north edge are left untouched
+    if {[$net isDoNotTouch]} continue
     if {[$iterm isInputSignal]} {
       set sites [list [$iterm getBBox]]
     } else {
