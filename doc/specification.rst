@@ -453,20 +453,27 @@ long edge, so the strips face in pairs across two logic bands, and a logic
 column about 380 um wide runs on the interface side. The pixel pins are on
 the partition's north edge above that column; every other pin is on its
 south edge at the inner corner. The centre region stacks the patch-FIFO
-SRAMs at the south, next to the link pins, and the merge-table SRAMs above
-them. The south band carries the flag, request and row buses and their
-pipeline registers.
+SRAMs just above the south band, pins down towards the link pins, and the
+merge-table SRAMs above them, pins down. The south band runs unbroken from
+the west edge to the east edge and carries the flag, request and row buses
+and their pipeline registers.
 
 Power
 -----
 
-Partitions route Metal1 to Metal5 and build their grid on Metal5
-(horizontal straps that cross the SRAMs' Metal4 supply pins) and TopMetal1
-(vertical straps, which are the partition's supply pins). The top builds
-its grid up to TopMetal1 and uses no TopMetal2, which is the chip's. The
-chip feeds five taps per rail from its TopMetal2 along the long
-centreline: one on a TopMetal1 strap of each partition, near its centre,
-and one in the centre region.
+Partitions route Metal1 to Metal5 and build their grid on Metal5 and
+TopMetal1. The TopMetal1 straps (5 um wide, one pair every 51.36 um) run the
+full height and are the partition's supply pins. Metal5 straps cross the
+SRAMs' Metal4 supply pins (2.2 um every 15 um), and outside the SRAMs Metal5
+straps of 2 um, one pair every 30.24 um, join the TopMetal1 straps
+east-west. Each joining strap lies midway between two rails, so that it
+clears the rails' via stacks, and it connects to TopMetal1 only. The top
+builds the same grid up to TopMetal1, with its joining straps outside the
+partitions and SRAMs, and uses no TopMetal2, which is the chip's. The chip
+feeds five taps per rail from its TopMetal2 along the long centreline
+(y = 650.16 um): one on the centre strap pair of each partition (x = 625.92
+um for VDD and 600.24 um for VSS in the partition's own coordinates, mirrored
+with it) and one on the strap pair nearest the block's centre.
 
 The requirement of 2% static drop per rail at 1.25 times the workload's
 power is shared between the levels, since their drops add: 0.6% for the

@@ -221,7 +221,7 @@ def top_orientations(level):
         raise ValueError(f"{len(fifo)} patch-FIFO and {len(merge)} merge-table SRAMs, expected 2 and 2")
     if max(inst.getBBox().yMax() for inst in fifo) > min(inst.getBBox().yMin() for inst in merge):
         return False, "the merge-table SRAMs are not above the patch-FIFO SRAMs"
-    expected = list(zip(chans, ["R0", "R0", "MY", "MY"])) + [(inst, "MX") for inst in fifo] \
+    expected = list(zip(chans, ["R0", "R0", "MY", "MY"])) + [(inst, "R0") for inst in fifo] \
         + [(inst, "R0") for inst in merge]
     return orientations(level, expected)
 

@@ -146,16 +146,18 @@ def fenugreek_pcu(plan):
     centre = (xs[1] + width, xs[2])
     south_band = core_y1 - height
 
-    # patch FIFO at the south of the centre, pins up; merge tables above, pins down
+    # Patch FIFO just above the south band, pins down; merge tables above it,
+    # pins down. The south band stays open across the centre, since the buses
+    # between the west and east partitions run in it.
     fifo = plan.instances_of(SRAM_FIFO)
     merge = plan.instances_of(SRAM_MERGE)
     if len(fifo) != 2 or len(merge) != 2:
         sys.exit(f"error: expected 2 patch-FIFO and 2 merge-table SRAMs, found {len(fifo)} and {len(merge)}")
     fifo_width = plan.um(fifo[0].getMaster().getWidth())
     fifo_height = plan.um(fifo[0].getMaster().getHeight())
-    fifo_y = core_y0 + 3 * halo
-    plan.place(fifo[0], snap(centre[0] + halo), fifo_y, "MX")
-    plan.place(fifo[1], snap(centre[1] - halo - fifo_width), fifo_y, "MX")
+    fifo_y = core_y1 - height + halo
+    plan.place(fifo[0], snap(centre[0] + halo), fifo_y, "R0")
+    plan.place(fifo[1], snap(centre[1] - halo - fifo_width), fifo_y, "R0")
     merge_width = plan.um(merge[0].getMaster().getWidth())
     merge_y = fifo_y + fifo_height + 150.0
     spare = (centre[1] - centre[0] - 2 * merge_width) / 3
