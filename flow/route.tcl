@@ -145,12 +145,17 @@ if {$overflow} {
   error "global routing left $overflow cells over capacity"
 }
 
-# Repair on global-route parasitics. The detailed router's detours round the
-# SRAMs add up to twice the estimated load on the SRAM output registers' long
-# nets (423 fF extracted against 300 fF with a 10% margin here), so long wires
-# are split as well.
+# Repair on global-route parasitics. In a partition the detailed router's
+# detours round the SRAMs add up to twice the estimated load on the SRAM
+# output registers' long nets (423 fF extracted against 300 fF with a 10%
+# margin here), so long wires are split as well. At the top the long wires
+# cross the partitions, where a buffer finds no row (DPL-0036).
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
+if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
+  repair_design -slew_margin 30 -cap_margin 30
+} else {
+  repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
+}
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
@@ -167,20 +172,41 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# The pixel nets at the top reach the partitions untouched, so their hold
+# misses cannot be repaired here and are left out of the check below; they
+# are reported with the rest.
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set repairable_hold $hold
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    foreach iterm [$net getITerms] {
+      lappend kept "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $kept]} {
+  set others [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  set repairable_hold 0.0
+  foreach path $others {
+    if {[get_full_name [get_property $path endpoint]] in $kept} continue
+    set repairable_hold [expr {min($repairable_hold, [get_property $path slack])}]
+  }
+}
 set grt [open $reports/5_1_grt.rpt w]
 puts $grt "setup_wns_ns [format %.3f $setup]"
 puts $grt "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $grt "hold_wns_ns [format %.3f $hold]"
+puts $grt "hold_wns_repairable_ns [format %.3f $repairable_hold]"
 close $grt
 global_connect
 write_db $out/5_1_grt.odb
 
 # detailed routing only once timing is nearly met
-if {$setup < -0.2 || $hold < -0.05} {
-  error "slack after global routing is setup $setup ns, hold $hold ns"
+if {$setup < -0.2 || $repairable_hold < -0.05} {
+  error "slack after global routing is setup $setup ns, hold $repairable_hold ns"
 }
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
