@@ -69,13 +69,33 @@ foreach net [$block getNets] {
 }
 puts "moved $moved SRAM clock buffers to their pins"
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the net above a tree's buffers: a clock port, a mux or a gate
+proc tree_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [regexp {^(clkbuf|delaybuf)} [$driver getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # A register hung on a trunk net far from its driver gets a slow edge; it
-# moves to the nearest leaf net with room under the fanout limit of 8.
+# moves to the nearest leaf net of the same tree with room under the fanout
+# limit of 8. A leaf of another tree would change the register's clock.
 set reach [ord::microns_to_dbu 150.0]
 set leaves {}
+set leaf_roots {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf* [$inst getName]]} {
     lappend leaves $inst
+    lappend leaf_roots [tree_root [[$inst findITerm A] getNet]]
   }
 }
 set rehung 0
@@ -88,6 +108,7 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || ![string match clkbuf* [$driver getName]] || [string match clkbuf_leaf* [$driver getName]]} continue
   lassign [$driver getLocation] driver_x driver_y
+  set root [tree_root $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [string match clk* [$inst getName]]} continue
@@ -95,7 +116,8 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
     set best ""
     set best_distance $reach
-    foreach leaf $leaves {
+    foreach leaf $leaves leaf_root $leaf_roots {
+      if {$leaf_root ne $root} continue
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$distance >= $best_distance} continue
@@ -117,15 +139,6 @@ puts "moved $rehung registers from trunk nets to leaf nets"
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
