@@ -211,12 +211,20 @@ foreach sram_buffer $sram_buffers {
     set net $root
   }
   set target [expr {[mean [register_arrivals $root]] - $sram_lead_ns}]
+  set net [[$sram_buffer findITerm A] getNet]
   lassign [$sram_buffer getLocation] x y
   lassign [nearest_arrival $ancestors $x $y $target] best error
   if {$best eq ""} continue
   [$sram_buffer findITerm A] disconnect
   [$sram_buffer findITerm A] connect [[$best findITerm X] getNet]
   puts [format "%s hung on %s for %.3f ns (estimate off by %.3f ns)" [$sram_buffer getName] [$best getName] $target $error]
+
+  # the buffers that fed it alone now drive nothing
+  while {[set parent [driver_of $net]] ne "" && [llength [$net getITerms]] == 1 && [regexp {^(clkbuf|delaybuf)} [$parent getName]]} {
+    set net [[$parent findITerm A] getNet]
+    odb::dbNet_destroy [[$parent findITerm X] getNet]
+    odb::dbInst_destroy $parent
+  }
 }
 
 # Each partition's clock pin gets a buffer of its own beside it, fed from the

@@ -37,10 +37,10 @@ name = "capture"
 sdc = ["constraints/fenugreek_pcu.capture.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low"
+reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low, and the scan enable pins follow the top's scan enable register, which holds the port's low value"
 
 [[crossing]]
 scheme = "reset"
