@@ -82,3 +82,57 @@ partitions.
      - 
      - 
      - `Placement of both levels <placement.rst>`_
+   * - ``pcu_chan``
+     - global route, Metal5 joining straps at 15.12 um pitch (three trials)
+     - 
+     - 
+     - 
+     - 1,272 / 30 / 17
+     - 
+     - 
+     - `Partition closure <partition_closure.rst>`_
+   * - ``pcu_chan``
+     - detailed route and GDS, joining straps at 30.24 um (sign-off run)
+     - met (func), -0.256 ns (capture)
+     - 
+     - -0.227 ns (slow)
+     - 0
+     - 0
+     - 257,710 um2
+     - `Partition closure <partition_closure.rst>`_
+   * - ``pcu_chan``
+     - detailed route and GDS, SRAM clock lead (recorded sign-off run)
+     - -0.025 ns
+     - 
+     - -0.024 ns (slow)
+     - 0
+     - 0
+     - 257,055 um2
+     - `Partition closure <partition_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - global route, pixel port buffers over the partitions
+     - 
+     - 
+     - 
+     - 15,116
+     - 
+     - 
+     - `Top level: clock tree and routing <top_route.rst>`_
+   * - ``fenugreek_pcu``
+     - global route, FIFO across the south band
+     - 
+     - 
+     - 
+     - 5,745
+     - 
+     - 
+     - `Top level: clock tree and routing <top_route.rst>`_
+   * - ``fenugreek_pcu``
+     - detailed route, stopped (not converging)
+     - +0.056 ns (global route)
+     - 0
+     - -0.935 ns (pixel inputs)
+     - 0
+     - 1,641
+     - 
+     - `Top level: clock tree and routing <top_route.rst>`_

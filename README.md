@@ -16,33 +16,39 @@ five shift groups.
 ![the routed partition pcu_chan](runs/pcu_chan_routed.png)
 
 The block is **not signed off**. The partition `pcu_chan` is routed to
-GDS and its first whole sign-off run passes DRC, LVS, IR, equivalence,
-gate-level simulation and the bench, and fails antenna, setup slack,
-clock-pin slew and electrical limits. The top is placed and scan-stitched
-in trial, and its clock tree and routing are the next work. Every open
+GDS, and its recorded sign-off run passes DRC, LVS, antennas, equivalence,
+gate-level simulation, the bench, coverage, mutants, clocks and electrical
+limits; it stays open on IR drop (0.69% and 0.75% against 0.6%) and on
+slack at the slow corner (setup -0.025 ns, hold -0.024 ns). The top has a
+clock tree that reaches the partitions and a global route without overflow,
+but its detailed route did not converge, so it has no GDS and no whole
+sign-off run. The RTL and the outline are frozen (see the plan). Every open
 item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.594 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml` |
-| hold, `pcu_chan` | slack 0 at every corner | +0.025 ns (fast, shift) | same |
-| `clk_pix` setup, top | 8.695 ns | +0.134 ns, placed on the routed partition's view, ideal clocks (estimate) | `make top-report THREADS=8` |
+| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.025 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
+| hold, `pcu_chan` | slack 0 at every corner | -0.024 ns (slow, SRAM address) | same |
+| setup, top | 8.695 ns | +0.056 ns after global routing (estimate) | run record *Top level: clock tree to the partitions and routing* |
+| hold, top | slack 0 | -0.93 ns at the partitions' pixel inputs after global routing (estimate) | same |
 | throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
 | bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
-| coverage, lines and branches | 90% | passes at both levels (partition 99.1% / 99.0%) | same |
-| mutants, top | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `make bench` |
+| gate-level runs | all pass | 24 of 24 `pcu_chan` final; 24 of 24 top clock-tree netlist | sign-off runs |
+| coverage, lines and branches | 90% | 99.1% / 99.0% partition, passes at the top | same |
 | mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
-| cells, `pcu_chan` | 32,000 | 11,743 synthesized, 16,750 placed | `signoff run signoff/pcu_chan.toml` |
-| cells, top | 26,000 | 18,955 synthesized (`PENDING_ENTRIES` = 8) | run record *Placement of both levels* |
-| IR drop, `pcu_chan` | 0.6% | 0.97% VDD, 1.02% VSS fed at the centre tap alone (open); 0.052% fed at every TopMetal1 pin | `signoff run signoff/pcu_chan.toml` |
-| DRC and LVS, `pcu_chan` | clean | clean | same |
-| antennas, `pcu_chan` | none | 49 nets (open) | same |
-| hold buffers, `pcu_chan` | under 10% of cell area | 4.47% | run record *Partition routed* |
-| flat utilization | 53% at the start | 51.3% placed | `make top-check` |
-| shift-group share | 25% per edge | at most 22.9% (stitched chains) | run record *Scan stitching* |
-| top: hold, IR, DRC, LVS, antennas | clean | not yet run | |
+| IR drop, `pcu_chan`, functional | 0.6% | 0.69% VDD, 0.75% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
+| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.35% both rails | `make check-ir-shift` |
+| DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
+| hold buffers | under 10% of cell area | 1.98% `pcu_chan` | `make check-hold-buffers` |
+| TopMetal2 | none drawn (TM2.bR) | none in `pcu_chan` | `make check-tm2` |
+| supply taps | five per rail on the centreline | pass on the top's clock-tree database | `make check-taps` |
+| scan shift through every chain | passes | passes on the top's clock-tree netlist with the final partition (77,674 bits) | `tests/scan/run.sh` |
+| divider from every state (R11) | settles in 5 cycles | 32 of 32 states on the placed top | `make scan-random` |
+| flat utilization | 53% at the start | 48.7% synthesized, 51.3% placed (open) | plan, *Floorplan* |
+| shift-group share | 25% per edge | at most 22.9% | run record *Scan stitching* |
+| top: slack, IR, DRC, LVS, antennas | clean | not run (no detailed route) | |
 
 ## Layout of the repository
 
@@ -82,19 +88,51 @@ The stages of each level can be run one by one, for example
 `make chan-place` or `make top-place`; each stage saves a database under
 `build/` and reruns only when the content of its inputs changes.
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command
-on each, then the project's own checks. It stops today at the top's
-clock tree, which does not yet reach the partitions' clock pins.
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each and then the project's own checks (`scan-sim`, `scan-random`,
+`flat-timing`, `fourstate`, `check-physical`, `check-port-skew`); it
+succeeds only with SIGNOFF PASS at both levels and every check passing.
+Today it stops in the top's detailed routing.
+
+The project's own checks cover what the sign-off command does not measure:
+TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
+sign-off command runs), hold-buffer area, the supply taps of both levels,
+static IR in scan shift from a gate-level shift simulation, port-register
+skew across the levels, flat timing of both levels in sta, a scan shift
+simulation through every chain and a four-state simulation after reset.
+Each was seen to fail on a bad input. The SDC sets no clock-path slew
+limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-- Everything in `signoff/pending`: the partition's antenna, setup,
-  clock-slew and electrical misses, and every check of the top, which
-  is not routed yet.
-- Fed at the chip's centre tap alone, the partition drops 0.97% (VDD)
-  and 1.02% (VSS) against 0.6%: its TopMetal1 straps are joined east-west
-  only by the Metal1 rails over the logic, since the Metal5 straps there
-  were dropped when the grid generator stopped on them.
+- Everything in `signoff/pending`. At the partition: IR drop (the logic
+  column is joined to the SRAM region only by the Metal5 straps in the two
+  logic bands) and 0.025 ns of setup and 0.024 ns of hold at the slow
+  corner, which the flow closes on its own nominal extraction. At the top:
+  every check that needs a routed database.
+- The top's detailed route stalled near 1,650 violations, mostly Metal4
+  shorts at the partitions' south-edge pins and TopMetal1 spacing over the
+  partitions.
+- The partitions' clock pins are up to 0.5 ns later than the top's mean
+  register arrival, because every group's tree starts about 2 ns after
+  `clk_pix`; hold at the partitions' pixel inputs misses by up to 0.93 ns.
+  The planned fix is a negative minimum input delay on the partition's
+  pixel inputs, so that its own hold repair adds the delay.
+- On the top's clock-tree netlist, 142 registers of the pending table
+  (`u_pending.entry_header`) differ from the RTL in the sign-off command's
+  comparison while they equal the synthesized netlist; not yet diagnosed.
+  The crossing check reports 396 pixel-to-ring paths, which are chain links
+  of shift group 4 through the scan data pins and still need a crossing
+  entry.
+- No ECO stage: a routed database read back into a new session gave the
+  detailed router over 170,000 false faults, so repair after routing runs
+  only inside the routing session (antenna rounds).
+- The top in this session was built on partition views from an earlier
+  build of the same day, with make told not to rebuild the partition; a
+  clean build uses the final views.
+- Flat timing and the port-skew check have run only without the top's
+  parasitics (its clock-tree netlist, ideal top clocks), since the top has
+  no extraction.
 - Mutant survivors: at the top, an extra row read on one bank, the
   scan-enable hold on one merge-table write enable and the partitions'
   reset and start registers, which the top's run signal makes redundant;
@@ -102,10 +140,5 @@ clock tree, which does not yet reach the partitions' clock pins.
   a sol word and two SRAM read-enable changes with identical port traces.
   At a release, where only the design's own bench counts, the partition
   reaches 66.7% of its mutants, below the 85% bar.
-- The scan shift simulation and the flat timing script have run only on
-  stitched copies of placed netlists, not on final netlists with
-  parasitics. The divider's start from a random state (review item R11)
-  is not simulated: a four-state simulation cannot show it.
-- The top's south band is now about 120 um high, which leaves less Metal5
-  for the top's east-west supply than the plan assumed; the top's IR run
-  must confirm it.
+- The outline misses the 53% starting utilization and the 5:1 ratio
+  (48.7% and 4.90:1); the derivation is in the plan.
