@@ -17,8 +17,18 @@ edge, the ring output on the east edge.
 The block routes up to TopMetal1 and leaves TopMetal2 to the chip. The
 chip must feed each rail at five taps on TopMetal1 straps along the
 block's long centreline, one over each partition near its centre and one
-in the centre region; the block's IR results assume exactly these feed
-points.
+in the centre region. The block's IR results assume exactly these feed
+points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap x positions at y = 650.16 um (um)
+   * - VDD
+     - 646.08, 1,878.72, 3,162.72, 4,498.08, 5,730.72
+   * - VSS
+     - 620.40, 1,853.04, 3,188.40, 4,523.76, 5,756.40
 
 Clocks and resets
 -----------------
