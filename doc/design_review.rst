@@ -233,3 +233,23 @@ Found while writing the specification
        east-west supply, which the top's IR run must confirm.
      - partition routing stage (no overflow, no router violation); top
        IR not yet run
+   * - P4
+     - Fed at the chip's single tap per rail, the partition dropped 0.97%
+       (VDD) and 1.02% (VSS) against its 0.6% share: its TopMetal1 straps
+       over the logic column were joined only by the Metal1 rails.
+     - serious
+     - Metal5 straps join the TopMetal1 straps outside the SRAMs, each
+       midway between two rails, and the taps lie where the long
+       centreline crosses each partition's centre strap pair. The drop
+       fell to 0.69% and 0.75%; the logic column still hangs on the straps
+       of the two logic bands.
+     - sign-off IR check of ``pcu_chan`` (open)
+   * - P5
+     - The patch-FIFO SRAMs stood across the top's south band in the
+       centre region, so that every bus between the west and east
+       partitions ran under them, and the top's global route overflowed.
+     - serious
+     - The patch FIFO sits above the south band with its pins down, and
+       the south band runs unbroken from edge to edge.
+     - top global route (no overflow); floorplan check of the
+       orientations
