@@ -136,23 +136,25 @@ Recorded run
 The SRAM clock buffers first kept their late arrival: the tree builder
 reaches the SRAMs through a chain of nine delay buffers, and the search for
 an earlier buffer stopped at the first of them. With delay buffers allowed,
-the SRAMs are clocked 0.29 ns before the registers that write them (the aim
-was 0.7 ns on placement parasitics). The scan enable's window in the flow
-was cut to 4.5 ns at the same time. The rebuild (``make chan-final
-chan-abstract THREADS=8``, 25 min) and ``signoff run signoff/pcu_chan.toml
--j 6 --record`` gave::
+the SRAMs are clocked about 0.3 ns before the registers that write them
+(the aim was 0.7 ns on placement parasitics). The scan enable's window in
+the flow was cut to 4.5 ns at the same time. A run with these changes
+(SIGNOFF FAIL, only on pending rows with nothing left under them) had
+setup -0.025 ns and hold -0.024 ns at the slow corner. The port skew check
+then found the buffers that had fed the SRAM clock buffers left without
+loads; the clock tree stage now removes them. That rebuild (``make
+chan-final chan-abstract THREADS=8``, 23 min) and ``signoff run
+signoff/pcu_chan.toml -j 12 --record`` gave::
 
-    SIGNOFF FAIL pcu_chan (not signed off): 23 passed; failed: antenna, clocks, electrical; open: ir, slack
+    SIGNOFF OPEN pcu_chan (not signed off): 26 passed; open: ir, slack
 
-antenna, clocks and electrical failed only on their pending rows, which had
-nothing left under them and are removed. DRC, LVS, equivalence, gate-level
-simulation (24 of 24), the bench, coverage (99.1% lines, 99.0% branches) and
-mutants pass. The open items::
+DRC, LVS, antennas, equivalence, the comparison with the RTL, gate-level
+simulation (24 of 24), the bench, coverage (99.1% lines, 99.0% branches),
+mutants, clocks and electrical limits pass. The open items::
 
-    fail setup/func/slow_1p08V_125C: -0.025026 ns, cfg_enable to u_linebuf.write_data_high[35]$_DFFE_PP_/D; 10 of 3066 endpoints miss
-    fail hold/func/slow_1p08V_125C: -0.023865 ns, u_linebuf.access_row[2]$_DFF_P_/Q to u_linebuf.banks[0].u_sram.u_macro/A_ADDR[2]; 2 of 3066 endpoints miss
-    fail drop/VDD: 0.69108 % (at most 0.6), 8.29 mV at clkbuf_6_46_0_clk_regs (1130.16, 310.467)
-    fail drop/VSS: 0.75058 % (at most 0.6), 9.01 mV at clkload135 (1192.08, 275.55)
+    fail setup/func/slow_1p08V_125C: -0.038666 ns, cfg_enable to u_linebuf.write_data_low[60]$_DFFE_PP_/D; 10 of 3066 endpoints miss
+    fail drop/VDD: 0.69025 % (at most 0.6), 8.28 mV at clkbuf_6_46_0_clk_regs (1130.16, 310.467)
+    fail drop/VSS: 0.74933 % (at most 0.6), 8.99 mV at clkload135 (1192.08, 275.55)
 
 .. list-table::
    :header-rows: 1
@@ -162,33 +164,34 @@ mutants pass. The open items::
      - Recorded run after
    * - setup slack, slow (func / capture)
      - -0.595 / -0.390 ns
-     - -0.025 ns / met
+     - -0.039 ns / met
    * - hold slack, worst corner
      - +0.025 ns
-     - -0.024 ns (slow)
+     - +0.017 ns (fast)
    * - power on the workload
      - 36.3 mW
-     - 37.2 mW
+     - 37.0 mW
    * - standard-cell area
      - 242,781 um2
-     - 257,055 um2
+     - 256,905 um2
    * - hold buffers
      - 4.47% of cell area
-     - 1.98% of cell area
+     - 2.06% of cell area
    * - wire length
      - 1.12 m
      - 1.21 m
+   * - clock-pin slew at typical, worst
+     - 270 ps
+     - 50 ps
 
-The flow's own report on the final database (nominal RC) gave setup
-+0.281 ns and hold -0.045 ns at the slow corner; the hold repair in the flow
-runs before detailed routing, on global-route parasitics, and left these
-paths. Their repair needs an ECO on the routed database, which this flow
-cannot yet run (see above).
+The setup miss is on paths from the ``cfg_enable`` port, whose input budget
+is 2.0 ns, into the line buffer's write data registers; the flow's own
+report on the final database (nominal RC) gave +0.257 ns. Its repair needs
+either more margin in the routing stage's repair or an ECO on the routed
+database, which this flow cannot yet run.
 
-Own checks on this build: ``check-tm2`` passes (no TopMetal2 shape),
-``check-hold-buffers`` passes (1.98%), and the scan shift IR passes at
-0.35% on both rails at 1.25 times the shift power of 7.46 mW, against the
-partition's share of 0.75%.
+Own checks on this build: ``check-tm2`` passes (no TopMetal2 shape) and
+``check-hold-buffers`` passes (2.06%).
 
 .. figure:: pcu_chan_routed.png
 

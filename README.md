@@ -16,10 +16,10 @@ five shift groups.
 ![the routed partition pcu_chan](runs/pcu_chan_routed.png)
 
 The block is **not signed off**. The partition `pcu_chan` is routed to
-GDS, and its recorded sign-off run passes DRC, LVS, antennas, equivalence,
-gate-level simulation, the bench, coverage, mutants, clocks and electrical
+GDS, and its recorded sign-off run passes 26 checks, among them DRC, LVS,
+antennas, equivalence, gate-level simulation, hold, clocks and electrical
 limits; it stays open on IR drop (0.69% and 0.75% against 0.6%) and on
-slack at the slow corner (setup -0.025 ns, hold -0.024 ns). The top has a
+setup at the slow corner (-0.039 ns on 10 endpoints). The top has a
 clock tree that reaches the partitions and a global route without overflow,
 but its detailed route did not converge, so it has no GDS and no whole
 sign-off run. The RTL and the outline are frozen (see the plan). Every open
@@ -29,8 +29,9 @@ item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.025 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
-| hold, `pcu_chan` | slack 0 at every corner | -0.024 ns (slow, SRAM address) | same |
+| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.039 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
+| hold, `pcu_chan` | slack 0 at every corner | +0.017 ns (fast) | same |
+| power, `pcu_chan`, workload | | 37.0 mW (typical) | same |
 | setup, top | 8.695 ns | +0.056 ns after global routing (estimate) | run record *Top level: clock tree to the partitions and routing* |
 | hold, top | slack 0 | -0.93 ns at the partitions' pixel inputs after global routing (estimate) | same |
 | throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
@@ -41,7 +42,7 @@ item stands in `signoff/pending` with its figure.
 | IR drop, `pcu_chan`, functional | 0.6% | 0.69% VDD, 0.75% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
 | IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.35% both rails | `make check-ir-shift` |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
-| hold buffers | under 10% of cell area | 1.98% `pcu_chan` | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | 2.06% `pcu_chan` | `make check-hold-buffers` |
 | TopMetal2 | none drawn (TM2.bR) | none in `pcu_chan` | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass on the top's clock-tree database | `make check-taps` |
 | scan shift through every chain | passes | passes on the top's clock-tree netlist with the final partition (77,674 bits) | `tests/scan/run.sh` |
@@ -107,8 +108,8 @@ limit, so no own clock-slew check applies.
 
 - Everything in `signoff/pending`. At the partition: IR drop (the logic
   column is joined to the SRAM region only by the Metal5 straps in the two
-  logic bands) and 0.025 ns of setup and 0.024 ns of hold at the slow
-  corner, which the flow closes on its own nominal extraction. At the top:
+  logic bands) and 0.039 ns of setup at the slow corner from the
+  `cfg_enable` port, which the flow closes on its own nominal extraction. At the top:
   every check that needs a routed database.
 - The top's detailed route stalled near 1,650 violations, mostly Metal4
   shorts at the partitions' south-edge pins and TopMetal1 spacing over the
