@@ -190,8 +190,10 @@ report on the final database (nominal RC) gave +0.257 ns. Its repair needs
 either more margin in the routing stage's repair or an ECO on the routed
 database, which this flow cannot yet run.
 
-Own checks on this build: ``check-tm2`` passes (no TopMetal2 shape) and
-``check-hold-buffers`` passes (2.06%).
+Own checks on this build: ``check-tm2`` passes (no TopMetal2 shape),
+``check-hold-buffers`` passes (2.06%), and the scan shift IR passes at
+0.27% (VDD) and 0.35% (VSS) at 1.25 times the shift power of 7.42 mW,
+against the partition's share of 0.75%.
 
 .. figure:: pcu_chan_routed.png
 

@@ -40,7 +40,7 @@ item stands in `signoff/pending` with its figure.
 | coverage, lines and branches | 90% | 99.1% / 99.0% partition, passes at the top | same |
 | mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
 | IR drop, `pcu_chan`, functional | 0.6% | 0.69% VDD, 0.75% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
-| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.35% both rails | `make check-ir-shift` |
+| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.27% VDD, 0.35% VSS | `make check-ir-shift` |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
 | hold buffers | under 10% of cell area | 2.06% `pcu_chan` | `make check-hold-buffers` |
 | TopMetal2 | none drawn (TM2.bR) | none in `pcu_chan` | `make check-tm2` |
