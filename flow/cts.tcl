@@ -15,17 +15,31 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# The partitions' clock pins must lead the top's registers by the
-# partition's own insertion delay, which the tree builder does not aim for.
-# They leave their nets here and are hung on the built tree below.
+# A partition's clock pin stays a sink of the tree: its view's clock tree
+# path arcs give the tree builder the partition's insertion delay, and the
+# builder clocks the pin that much ahead of the top's registers. SRAM clock
+# pins, which the builder would put in the same macro tree and balance
+# against the partition, leave their nets here and are hung on the built
+# tree below, ahead of the registers by their hold time. In a partition the
+# SRAMs stay in the tree and their buffers are moved afterwards.
 set block [ord::get_db_block]
-set partition_clocks {}
+set top_level 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $::env(FLOW_GRID_MACROS)} continue
-  set iterm [$inst findITerm clk]
-  lappend partition_clocks [list $inst [$iterm getNet]]
-  $iterm disconnect
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} {
+    set top_level 1
+  }
+}
+set sram_clocks {}
+if {$top_level} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} continue
+    foreach name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend sram_clocks [list $inst $name [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
 }
 
 # the kit's fanout limit of 8 binds the tree's leaves too
@@ -88,7 +102,8 @@ proc tree_root {net} {
 
 # A register hung on a trunk net far from its driver gets a slow edge; it
 # moves to the nearest leaf net of the same tree with room under the fanout
-# limit of 8. A leaf of another tree would change the register's clock.
+# limit of 8. A leaf of another tree would change the register's clock. A
+# partition's clock pin stays where the builder put it.
 set reach [ord::microns_to_dbu 150.0]
 set leaves {}
 set leaf_roots {}
@@ -111,7 +126,7 @@ foreach net [$block getNets] {
   set root [tree_root $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [string match clk* [$inst getName]]} continue
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match clk* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
     set best ""
@@ -156,7 +171,7 @@ proc register_arrivals {root} {
       if {[$iterm isOutputSignal]} continue
       if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
         lappend nets [[$inst findITerm X] getNet]
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend arrivals [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
@@ -227,58 +242,48 @@ foreach sram_buffer $sram_buffers {
   }
 }
 
-# Each partition's clock pin gets a buffer of its own beside it, fed from the
-# buffer of its group's tree whose arrival, with an estimate of the wire and
-# the new buffer, comes nearest to the mean arrival at the top's registers
-# less the partition's insertion delay (from its view's corner run).
-if {[llength $partition_clocks]} {
-  set source [open $::env(FLOW_PARTITION_INSERTION)]
-  set insertion [string trim [read $source]]
-  close $source
-
-  set trees {}
-  set arrivals {}
-  foreach entry $partition_clocks {
-    set root [lindex $entry 1]
-    set arrivals [concat $arrivals [register_arrivals $root]]
-    set buffers {}
-    set nets [list $root]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match clkbuf* [$inst getName]]} {
-          lappend buffers $inst
-          lappend nets [[$inst findITerm X] getNet]
-        }
+# At the top each SRAM clock pin gets a buffer of its own beside it, fed
+# from the buffer of its tree whose arrival, with an estimate of the wire and
+# the new buffer, comes nearest to the tree's mean register arrival less the
+# SRAM lead above.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach entry $sram_clocks {
+  lassign $entry inst pin root
+  set buffers {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)} [$sink getName]]} {
+        lappend buffers $sink
+        lappend nets [[$sink findITerm X] getNet]
       }
     }
-    lappend trees $buffers
   }
-  set mean [mean $arrivals]
-  set target [expr {$mean - $insertion}]
-  puts [format "partition clock target %.3f ns: register mean %.3f ns over %d pins, partition insertion %s ns" $target $mean [llength $arrivals] $insertion]
-
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-  foreach entry $partition_clocks buffers $trees {
-    lassign $entry inst root
-    set pin_box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    lassign [nearest_arrival $buffers $pin_x $pin_y $target] best error
-    set name [$inst getName]
-    set driver [odb::dbInst_create $block $buffer_master "partition_clock_$name"]
-    set net [odb::dbNet_create $block "partition_clock_net_$name"]
-    $net setSigType CLOCK
-    set side [expr {$pin_y < ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? -1 : 1}]
-    $driver setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y + $side * [ord::microns_to_dbu 12.0]}]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect [[$best findITerm X] getNet]
-    [$driver findITerm X] connect $net
-    [$inst findITerm clk] connect $net
-    puts [format "%s clock from %s (estimate off by %.3f ns)" $name [$best getName] $error]
+  set target [expr {[mean [register_arrivals $root]] - $sram_lead_ns}]
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [nearest_arrival $buffers $pin_x $pin_y $target] best error
+  if {$best eq ""} {
+    error "no buffer of the tree of [$root getName] has room for [$inst getName]/$pin"
   }
+  set name "[$inst getName]_$pin"
+  set driver [odb::dbInst_create $block $buffer_master "sram_clock_$name"]
+  set net [odb::dbNet_create $block "sram_clock_net_$name"]
+  $net setSigType CLOCK
+  set side [expr {$pin_y < ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? -1 : 1}]
+  $driver setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y + $side * [ord::microns_to_dbu 12.0]}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect [[$best findITerm X] getNet]
+  [$driver findITerm X] connect $net
+  $iterm connect $net
+  puts [format "%s/%s clock from %s for %.3f ns (estimate off by %.3f ns)" [$inst getName] $pin [$best getName] $target $error]
+}
+if {[llength $sram_clocks]} {
   global_connect
 }
 detailed_placement

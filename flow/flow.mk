@@ -53,7 +53,6 @@ top_TOP_LAYER := TopMetal1
 top_GRID_MACROS := $(SRAM_FIFO) $(SRAM_MERGE)
 top_STRAP_OFFSET := 9.6
 top_PARTITION_CHAINS := $(chan_OUT)/scan_chains.txt
-top_PARTITION_INSERTION := $(chan_OUT)/pcu_chan_slow.insertion
 top_GDS := $(KIT_GDS) $(FLOW_SRAM)/gds/$(SRAM_FIFO).gds $(FLOW_SRAM)/gds/$(SRAM_MERGE).gds
 top_BLOCK_GDS := $(chan_OUT)/6_final.gds
 
@@ -127,10 +126,10 @@ $($(1)_OUT)/3_scan.odb: $($(1)_OUT)/3_scan.inputs
 	$(OPENROAD) -python flow/scan_stitch.py --odb $($(1)_OUT)/3_place.odb --out $($(1)_OUT)/3_scan.odb --chains $($(1)_OUT)/scan_chains.txt \
 	  $(if $($(1)_PARTITION_CHAINS),--partition-chains $($(1)_PARTITION_CHAINS)) > $($(1)_OUT)/3_scan.log 2>&1 || (tail -20 $($(1)_OUT)/3_scan.log; exit 1)
 
-$($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/3_scan.odb $($(1)_PARTITION_INSERTION) FORCE
+$($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/3_scan.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
-	$(call level_env,$(1)) FLOW_PARTITION_INSERTION=$($(1)_PARTITION_INSERTION) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
+	$(call level_env,$(1)) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
 
 $($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
 	$$(call stage_inputs,$(1))

@@ -139,6 +139,20 @@ def flops_by_clock(level):
     return groups
 
 
+def functional_clock(inst):
+    # the clock port or group mux behind a flop's clock pin: a chain link
+    # between two of them is a crossing in functional mode, since the scan
+    # data pin is a path there too
+    net = pin(inst, "CLK").getNet()
+    source = trace_back(net) if net else None
+    if isinstance(source, odb.dbBTerm):
+        return source.getName()
+    if source is None:
+        return None
+    match = GROUP_MUX.match(source.getInst().getName())
+    return match.group(1) if match else source.getInst().getName()
+
+
 def synchronizer_stages(level):
     # a synchronizer is a flop pair of pcu_sync2 or pcu_reset_sync, stage1
     # feeding the output stage alone
@@ -318,7 +332,19 @@ def stitch_top(level, partition_chains):
     lengths = [chain["length"] for chain in sorted(partition_chains, key=lambda chain: chain["index"])]
     chains = []
     for group in range(GROUPS):
-        for offset, part in enumerate(split(kept[group], 2, level)):
+        if group == 4:
+            # Group 4 holds the pixel and the ring domains, each on its own
+            # clock in functional mode: one chain each, so that no chain link
+            # crosses from one to the other.
+            domains = {}
+            for inst in kept[group]:
+                domains.setdefault(functional_clock(inst), []).append(inst)
+            if len(domains) != 2 or "ring" not in domains:
+                sys.exit(f"error: group 4 flops on clocks {sorted(map(str, domains))}, expected the ring and one pixel group")
+            parts = [domains[key] for key in sorted(domains, key=lambda key: key == "ring")]
+        else:
+            parts = split(kept[group], 2, level)
+        for offset, part in enumerate(parts):
             index = 2 * group + offset
             scan_in = f"scan_in[{index}]"
             scan_out = f"scan_out[{index}]"
@@ -440,6 +466,27 @@ def check(level, chains, partition_chains):
     line(not crossing, "groups", f"{len(crossing)} flops outside their chain's group"
          + (f", e.g. {crossing[0]}" if crossing else ""))
 
+    # a link between flops on different functional clocks; a partition
+    # counts as its group's pixel clock
+    clock_of = {}
+    for inst in level.block.getInsts():
+        if is_flop(inst):
+            clock_of[inst.getName()] = functional_clock(inst)
+        elif inst.getMaster().isBlock() and inst.findITerm("clk") is not None:
+            net = inst.findITerm("clk").getNet()
+            source = trace_back(net) if net else None
+            if isinstance(source, odb.dbITerm):
+                match = GROUP_MUX.match(source.getInst().getName())
+                clock_of[inst.getName()] = match.group(1) if match else source.getInst().getName()
+    mixed = []
+    for chain in chains:
+        names = [value if kind == "flop" else value[0] for kind, value in chain["items"]]
+        for first, second in zip(names, names[1:]):
+            if clock_of.get(first) != clock_of.get(second):
+                mixed.append(f"chain {chain['index']} {first} ({clock_of.get(first)}) to {second} ({clock_of.get(second)})")
+    line(not mixed, "clock links", f"{len(mixed)} links between flops of different functional clocks"
+         + (f", e.g. {mixed[0]}" if mixed else ""))
+
     lengths = [chain_length(chain) for chain in chains]
     if partition_chains:
         counts = [0] * GROUPS
@@ -451,6 +498,10 @@ def check(level, chains, partition_chains):
         line(max(shares) <= MAX_GROUP_SHARE, "group shares", f"{detail} of {total}, limit {MAX_GROUP_SHARE:.0%}")
         for group in range(GROUPS):
             pair = lengths[2 * group:2 * group + 2]
+            if group == 4:
+                # split by functional clock rather than balanced
+                print(f"INFO  balance {group}      chains {2 * group} and {2 * group + 1}: {pair[0]} and {pair[1]} flops, one functional clock each")
+                continue
             line(max(pair) - min(pair) <= 1, f"balance {group}", f"chains {2 * group} and {2 * group + 1}: {pair[0]} and {pair[1]} flops")
     else:
         line(max(lengths) - min(lengths) <= 1, "balance", f"chains of {lengths} flops")
