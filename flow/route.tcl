@@ -124,6 +124,22 @@ if {$diodes || $detours} {
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3-$::env(FLOW_TOP_LAYER) 0.15
 
+# At the top, two more limits that the global router does not see. Over the
+# SRAMs Metal4 holds the macros' supply pins, 4.4 um wide every 8.8 um, and
+# routing there shorted to them; vertical wires cross the SRAMs on TopMetal1.
+# TopMetal1 tracks are 2.28 um apart, while a wire and its spacing take
+# 3.28 um, so about a third of them cannot be used side by side.
+set partitions [get_cells -quiet -filter "ref_name == pcu_chan" *]
+if {[llength $partitions]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
+  }
+  set_global_routing_layer_adjustment TopMetal1 0.45
+}
+
 proc markers {path} {
   if {![file exists $path]} {
     return 0
@@ -151,12 +167,16 @@ if {$overflow} {
 # margin here), so long wires are split as well. At the top the long wires
 # cross the partitions, where a buffer finds no row (DPL-0036).
 estimate_parasitics -global_routing
-if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
+if {[llength $partitions]} {
   repair_design -slew_margin 30 -cap_margin 30
 } else {
   repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
 }
-repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
+# Setup is repaired with 0.3 ns to spare: in the partition's recorded
+# sign-off run, the input cfg_enable into the line buffer's write registers
+# lost 0.3 ns between the flow's own extraction and sign-off's slow corner
+# (the detours round the SRAM stacks and slow buffers on high fanout).
+repair_timing -setup -setup_margin 0.3 -sequence unbuffer,sizeup,swap,buffer,clone
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
