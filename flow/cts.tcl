@@ -150,6 +150,50 @@ foreach net [$block getNets] {
 }
 puts "moved $rehung registers from trunk nets to leaf nets"
 
+# At the top 151 registers stayed on trunk nets near their drivers, a leaf
+# level ahead of the rest, up to 0.6 ns early within one tree. Each trunk
+# net's registers get leaf buffers of their own, eight at most, at their
+# centre.
+if {$top_level} {
+  set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)} [$driver getName]] || [string match clkbuf_leaf* [$driver getName]]} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    for {set first 0} {$first < [llength $registers]} {incr first 8} {
+      set group [lrange $registers $first [expr {$first + 7}]]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      set leaf [odb::dbInst_create $block $clock_master "clkbuf_leaf_trunk_$added"]
+      set leaf_net [odb::dbNet_create $block "clknet_leaf_trunk_$added"]
+      $leaf_net setSigType CLOCK
+      $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm X] connect $leaf_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr added
+    }
+  }
+  global_connect
+  puts "added $added leaf buffers for registers on trunk nets"
+}
+
 # arrivals on the built tree, before legalisation
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -213,9 +257,11 @@ proc nearest_arrival {buffers x y target} {
 # builder clocked the SRAMs 0.42 ns after their write registers, through a
 # chain of delay buffers, so that hold failed by 0.24 ns after routing. Each
 # SRAM clock buffer is hung on an earlier buffer of its tree, delay buffers
-# included, to arrive 0.7 ns before the tree's mean register arrival; the
-# SRAM writes keep over 3 ns of setup slack with it.
-set sram_lead_ns 0.7
+# included, to arrive 1.0 ns before the tree's mean register arrival; the
+# SRAM writes keep over 3 ns of setup slack with it. With 0.7 ns, the
+# detour buffer that routing adds round the SRAM stacks left a bank's clock
+# only 0.13 ns ahead, and its data inputs missed hold by 0.21 ns.
+set sram_lead_ns 1.0
 foreach sram_buffer $sram_buffers {
   set ancestors {}
   set net [[$sram_buffer findITerm A] getNet]
@@ -239,6 +285,51 @@ foreach sram_buffer $sram_buffers {
     set net [[$parent findITerm A] getNet]
     odb::dbNet_destroy [[$parent findITerm X] getNet]
     odb::dbInst_destroy $parent
+  }
+}
+
+# The builder balances each group's tree on its own, so at the top the
+# groups' register means can differ. Each group mux first drives one clock
+# buffer beside it, since the mux itself is slow on the tree's root net, and
+# the earlier groups then get more buffers in that chain to meet the latest.
+if {$top_level} {
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set stage_ns 0.095
+  proc add_delay_stage {block master group} {
+    set mux [$block findInst "u_clock_ctrl.u_mux_group$group.u_mux"]
+    set stage [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "group_delay_${group}_*"]] + 1}]
+    set output [[$mux findITerm X] getNet]
+    set net [odb::dbNet_create $block "group_delay_net_${group}_$stage"]
+    $net setSigType CLOCK
+    [$mux findITerm X] disconnect
+    [$mux findITerm X] connect $net
+    set cell [odb::dbInst_create $block $master "group_delay_${group}_$stage"]
+    lassign [$mux getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+  }
+  set group_roots {}
+  foreach group {0 1 2 3 4} {
+    set mux [$block findInst "u_clock_ctrl.u_mux_group$group.u_mux"]
+    lappend group_roots [[$mux findITerm X] getNet]
+    add_delay_stage $block $delay_master $group
+  }
+  set group_means {}
+  foreach root $group_roots {
+    lappend group_means [mean [register_arrivals $root]]
+  }
+  set latest [tcl::mathfunc::max {*}$group_means]
+  foreach group {0 1 2 3 4} group_mean $group_means {
+    set stages [expr {int(round(($latest - $group_mean) / $stage_ns))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_delay_stage $block $delay_master $group
+    }
+  }
+  global_connect
+  foreach group {0 1 2 3 4} root $group_roots group_mean $group_means {
+    puts [format "group %d register mean %.3f ns, %.3f ns after its chain" $group $group_mean [mean [register_arrivals $root]]]
   }
 }
 
