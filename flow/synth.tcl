@@ -18,6 +18,14 @@ foreach module $::env(FLOW_BLACKBOX) { lappend slang_args --blackboxed-module $m
 read_slang {*}$::env(FLOW_RTL) {*}$slang_args
 hierarchy -check -top $top
 
+# Arrays become flip-flops before synth, so that each element keeps its RTL
+# name. Synth's memory passes packed u_pending's eight header entries into
+# two 252-bit words, whose bits the comparison with the RTL paired with the
+# wrong entries.
+yosys proc
+memory_collect
+memory_map
+
 # coarse and fine mapping, hierarchy kept for the per-unit count
 synth -top $top -run :fine
 memory_map
