@@ -177,7 +177,11 @@ if {[llength $partitions]} {
 # lost 0.3 ns between the flow's own extraction and sign-off's slow corner
 # (the detours round the SRAM stacks and slow buffers on high fanout).
 repair_timing -setup -setup_margin 0.3 -sequence unbuffer,sizeup,swap,buffer,clone
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# Hold is repaired with 0.15 ns to spare. The partition's SRAM data inputs
+# met hold by 0.05 ns here and missed by 0.05 ns in sign-off's slow corner,
+# where the SRAMs' hold time follows the extracted slews.
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -186,7 +190,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
 # the diodes and jumpers load the repaired hold paths again
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
