@@ -195,6 +195,59 @@ Own checks on this build: ``check-tm2`` passes (no TopMetal2 shape),
 0.27% (VDD) and 0.35% (VSS) at 1.25 times the shift power of 7.42 mW,
 against the partition's share of 0.75%.
 
+Margins in the routing stage
+----------------------------
+
+Two rebuilds from the scan stage followed, each with ``make chan-abstract
+THREADS=8`` (about 10 min) and ``signoff run signoff/pcu_chan.toml -j 6
+--record``.
+
+Setup. The ``cfg_enable`` paths lost 0.30 ns between the flow's own figure
+and sign-off's slow corner, along ``buf_1`` fanout trees and the detours
+round the SRAM stacks. Repair after global routing now keeps 0.3 ns of
+setup margin. Sign-off then gave +0.427 ns, and hold at the SRAM data
+inputs of bank 3 missed by 0.21 ns: the detour buffer that the routing
+stage puts on clock nets round the SRAM stacks left that bank's clock only
+0.13 ns ahead of its write registers.
+
+Hold. The SRAM clock buffers now aim 1.0 ns ahead of their tree's register
+mean, which left 33 inputs missing by up to 0.048 ns, where the flow's own
+figure was +0.051 ns. Hold is now repaired with a 0.15 ns margin::
+
+    fail hold/func/slow_1p08V_125C: -0.004129 ns (at least 0), u_linebuf.write_data_high[2]$_DFFE_PP_/Q to u_linebuf.banks[3].u_sram.u_macro/A_DIN[2]; 1 of 3066 endpoints miss
+    SIGNOFF OPEN pcu_chan (not signed off): 26 passed; open: ir, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Setup margin 0.3 ns
+     - SRAM lead 1.0 ns, hold margin 0.15 ns
+   * - setup slack, slow
+     - -0.039 ns
+     - +0.427 ns
+     - +0.319 ns
+   * - hold slack, worst corner
+     - +0.017 ns
+     - -0.210 ns (slow)
+     - -0.004 ns (slow)
+   * - standard-cell area
+     - 256,905 um2
+     - 248,841 um2
+     - 250,648 um2
+   * - wire length
+     - 1.21 m
+     - 1.10 m
+     - 1.09 m
+   * - IR drop VDD / VSS
+     - 0.69% / 0.75%
+     - 0.69% / 0.75%
+     - 0.735% / 0.752%
+
+The last run is the recorded one (runs/signoff.csv). The one SRAM input
+that misses by 0.004 ns stays open with the IR drop.
+
 .. figure:: pcu_chan_routed.png
 
    ``pcu_chan`` after the closure rebuild.

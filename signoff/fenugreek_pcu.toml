@@ -38,9 +38,9 @@ sdc = ["constraints/fenugreek_pcu.capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "*/SCE" = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low, and the scan enable pins follow the top's scan enable register, which holds the port's low value"
+reason = "scan chains are stitched by placement after synthesis, through the partitions' scan inputs; functional mode holds the scan enable and test mode low, and the scan enable pins follow the top's scan enable register, which holds the port's low value"
 
 [[crossing]]
 scheme = "reset"
