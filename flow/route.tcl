@@ -186,7 +186,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# At the top the detailed route left 132 nets over the antenna ratio after a
+# margin of 20%; the top repairs with 30%.
+set antenna_margin [expr {[llength $partitions] ? 30 : 20}]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 
 # the diodes and jumpers load the repaired hold paths again
 estimate_parasitics -global_routing
@@ -251,9 +254,13 @@ write_db $out/5_2_route.odb
 # into a new session gave the detailed router over 100,000 false shorts and
 # min-area faults on its kept wires, and repair on extracted parasitics after
 # detailed routing stops on the estimator's state (EST-0104).
+# At the top the first round's route did not converge (154 faults after 21
+# iterations, 83 of them Metal4 shorts), so its rounds add diodes only and
+# leave the existing wires as they are.
+set round_options [expr {[llength $partitions] ? "-diode_only" : ""}]
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$round_options
   detailed_route -output_drc $reports/5_3_antenna_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

@@ -136,3 +136,30 @@ partitions.
      - 1,641
      - 
      - `Top level: clock tree and routing <top_route.rst>`_
+   * - ``pcu_chan``
+     - detailed route and GDS, setup margin 0.3 ns (sign-off run)
+     - +0.427 ns
+     - 0
+     - -0.210 ns (slow)
+     - 0
+     - 0
+     - 248,841 um2
+     - `Partition closure <partition_closure.rst>`_
+   * - ``pcu_chan``
+     - detailed route and GDS, SRAM lead 1.0 ns, hold margin 0.15 ns (recorded sign-off run)
+     - +0.319 ns
+     - 0
+     - -0.004 ns (slow)
+     - 0
+     - 0
+     - 250,648 um2
+     - `Partition closure <partition_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - detailed route trial, Metal4 and TopMetal1 capacity, partition pins as tree sinks; stopped in the antenna rounds
+     - +0.018 ns (global route)
+     - 0
+     - -0.201 ns (global route)
+     - 0
+     - 1
+     - 
+     - `Top level: routing convergence <top_closure.rst>`_
