@@ -6,6 +6,21 @@ set usage "set argv {-corner slow|fast -mode func|shift|capture -top V -partitio
 set limit_share 0.03
 set limit_floor 0.500
 
+# an unused output (an SRAM's spare data bits) has no wire to extract
+proc has_loads {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc give_up {text} {
   global option
   puts "port_skew: $text"
@@ -105,7 +120,8 @@ if {[catch {
       } elseif {[sta::Pin_is_top_level_port $pin]} {
         set connected [expr {[sta::find_net $name] ne "NULL"}]
       } else {
-        set connected [expr {[sta::Pin_net $pin] ne "NULL"}]
+        set net [sta::Pin_net $pin]
+        set connected [expr {$net ne "NULL" && [has_loads $net]}]
       }
       if {$connected && ([level_of $name] ne "top" || !$ideal_top)} {
         lappend missing $name

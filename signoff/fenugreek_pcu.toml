@@ -38,9 +38,9 @@ sdc = ["constraints/fenugreek_pcu.capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "*/SCE" = 0 }
-ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis, through the partitions' scan inputs; functional mode holds the scan enable and test mode low, and the scan enable pins follow the top's scan enable register, which holds the port's low value"
+reason = "scan chains are stitched by placement after synthesis; functional mode holds the scan enable and test mode low, and the scan enable pins follow the top's scan enable register, which holds the port's low value"
 
 [[crossing]]
 scheme = "reset"
@@ -81,6 +81,12 @@ reason = "in the test modes every reset is held inactive at its point of use, so
 scheme = "synchroniser"
 from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
 reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock_ctrl.scan_enable"]
+modes = ["func"]
+reason = "the scan enable register drives the scan enable pins of both domains; in functional mode it holds the low value of scan_en, which changes only in the test modes, where every flop runs on the shift clocks"
 
 [[crossing]]
 scheme = "qualified"
