@@ -62,15 +62,6 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 22.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
-# The ring flops and group 4's pixel flops take one divider stage, but their
-# trees lie about 2 ns apart. No scan chain links the two, so the paths
-# between them are the functional crossings, each through a synchronizer:
-# they keep the functional 8 ns bound and no hold check.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_shift_ring] -to [get_clocks clk_shift4]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_shift4] -to [get_clocks clk_shift_ring]
-set_false_path -hold -from [get_clocks clk_shift_ring] -to [get_clocks clk_shift4]
-set_false_path -hold -from [get_clocks clk_shift4] -to [get_clocks clk_shift_ring]
-
 # both resets are asserted asynchronously; the tester holds them inactive,
 # and they keep their 8 ns bound to the synchronizers
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_pix_n rst_ring_n}]
