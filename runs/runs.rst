@@ -163,3 +163,12 @@ partitions.
      - 1
      - 
      - `Top level: routing convergence <top_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - detailed route, GDS and whole sign-off run (recorded)
+     - -1.121 ns
+     - -15.1 ns
+     - -0.032 ns (fast); -0.771 ns (shift, slow)
+     - 0
+     - 0 (router), 13 TM1.b (DRC)
+     - 474,618 um2
+     - `Top level: routing convergence <top_closure.rst>`_

@@ -6,7 +6,11 @@ views from its rebuild of 14:07 (the same LEF as the final partition, and
 timing views from the build before the last clock-tree change of the
 partition), with make told not to rebuild the partition (``-o``). This run
 is a trial of the top's flow; a run from a clean checkout builds the top on
-the final partition's views.
+the final partition's views. The causes that this record leaves open were
+found later and are in *Top level: routing convergence, clock tree and
+chains*: the stall came from Metal4 and TopMetal1 capacity over the SRAMs,
+not from the partitions' pins, and the partition clock pins now stay sinks
+of the tree.
 
 Clock tree
 ----------

@@ -13,43 +13,54 @@ buffers and sends it as a 33-word packet on a 64-bit valid/ready link. It
 is configured over a register ring and has staggered scan shift clocks for
 five shift groups.
 
-![the routed partition pcu_chan](runs/pcu_chan_routed.png)
+![the routed top fenugreek_pcu](runs/fenugreek_pcu_routed.png)
 
-The block is **not signed off**. The partition `pcu_chan` is routed to
-GDS, and its recorded sign-off run passes 26 checks, among them DRC, LVS,
-antennas, equivalence, gate-level simulation, hold, clocks and electrical
-limits; it stays open on IR drop (0.69% and 0.75% against 0.6%) and on
-setup at the slow corner (-0.039 ns on 10 endpoints). The top has a
-clock tree that reaches the partitions and a global route without overflow,
-but its detailed route did not converge, so it has no GDS and no whole
-sign-off run. The RTL and the outline are frozen (see the plan). Every open
-item stands in `signoff/pending` with its figure.
+The block is **not signed off**. Both levels are routed to GDS and have a
+whole sign-off run each, recorded in `runs/signoff.csv`. The partition
+`pcu_chan` passes 26 checks, among them DRC, LVS, antennas, equivalence,
+the comparison with the RTL, gate-level simulation, setup, clocks and
+electrical limits; it stays open on IR drop (0.735% and 0.752% against
+0.6%) and on one SRAM data input that misses hold by 0.004 ns at the slow
+corner. The top passes LVS, equivalence and the RTL comparison on every
+register, gate-level simulation, the bench, coverage, mutants, placement,
+grid, crossings and the power figures; it stays open on setup (-1.121 ns),
+hold, DRC (TopMetal1 and Metal2 spacing), antennas (132 nets), clock slew,
+slew and capacitance on a few long nets, the IR check (which cannot place
+the taps on the partitions) and port skew. The RTL and the outline are
+frozen (see the plan). Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | -0.039 ns slow, func (routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
-| hold, `pcu_chan` | slack 0 at every corner | +0.017 ns (fast) | same |
-| power, `pcu_chan`, workload | | 37.0 mW (typical) | same |
-| setup, top | 8.695 ns | +0.056 ns after global routing (estimate) | run record *Top level: clock tree to the partitions and routing* |
-| hold, top | slack 0 | -0.93 ns at the partitions' pixel inputs after global routing (estimate) | same |
+| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | +0.319 ns (slow, routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
+| hold, `pcu_chan` | slack 0 at every corner | -0.004 ns (slow, one SRAM input) | same |
+| power, `pcu_chan`, workload | | 36.7 mW (typical) | same |
+| setup, top | 8.695 ns, slack 0 | -1.121 ns (slow, func) | `signoff run signoff/fenugreek_pcu.toml --record` |
+| hold, top | slack 0 | -0.032 ns (fast, func, pixel inputs) | same |
 | throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
 | bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
-| gate-level runs | all pass | 24 of 24 `pcu_chan` final; 24 of 24 top clock-tree netlist | sign-off runs |
+| gate-level runs | all pass | 24 of 24 at each level, final netlists | sign-off runs |
 | coverage, lines and branches | 90% | 99.1% / 99.0% partition, passes at the top | same |
 | mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
-| IR drop, `pcu_chan`, functional | 0.6% | 0.69% VDD, 0.75% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
-| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.27% VDD, 0.35% VSS | `make check-ir-shift` |
+| IR drop, `pcu_chan`, functional | 0.6% | 0.735% VDD, 0.752% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
+| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.398% VDD, 0.344% VSS | `make check-ir-shift` |
+| IR drop, top, shift at 1.25 times | 1.25% | 0.263% VDD, 0.379% VSS | `make check-ir-shift` |
+| IR drop, top, functional | 1.0% | not measured (the sign-off command cannot place the taps) | sign-off run |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
-| hold buffers | under 10% of cell area | 2.06% `pcu_chan` | `make check-hold-buffers` |
-| TopMetal2 | none drawn (TM2.bR) | none in `pcu_chan` | `make check-tm2` |
-| supply taps | five per rail on the centreline | pass on the top's clock-tree database | `make check-taps` |
-| scan shift through every chain | passes | passes on the top's clock-tree netlist with the final partition (77,674 bits) | `tests/scan/run.sh` |
-| divider from every state (R11) | settles in 5 cycles | 32 of 32 states on the placed top | `make scan-random` |
+| DRC, top | clean | TopMetal1 and Metal2 spacing (TM1.b, M2.b) | sign-off run |
+| LVS, top | clean | clean (partitions and SRAMs as black boxes) | sign-off run |
+| antennas, top | clean | 132 nets | sign-off run |
+| hold buffers | under 10% of cell area | 1.13% `pcu_chan`, 4.37% top | `make check-hold-buffers` |
+| TopMetal2 | none drawn (TM2.bR) | none in either GDS | `make check-tm2` |
+| supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
+| scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
+| divider from every state (R11) | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles, final netlists | `make scan-random` |
+| flat timing | slack 0 | setup -1.121 ns, hold -0.771 ns (shift) | `make flat-timing`, `runs/flat_timing_routed.txt` |
+| port-register skew | 500 ps (func) | +1.045 ns (slow), +0.760 ns (fast); shift and capture pass | `make check-port-skew` |
 | flat utilization | 53% at the start | 48.7% synthesized, 51.3% placed (open) | plan, *Floorplan* |
-| shift-group share | 25% per edge | at most 22.9% | run record *Scan stitching* |
-| top: slack, IR, DRC, LVS, antennas | clean | not run (no detailed route) | |
+| shift-group share | 25% per edge | at most 23.0% | run record *Scan stitching* |
 
 ## Layout of the repository
 
@@ -93,7 +104,7 @@ The stages of each level can be run one by one, for example
 each and then the project's own checks (`scan-sim`, `scan-random`,
 `flat-timing`, `fourstate`, `check-physical`, `check-port-skew`); it
 succeeds only with SIGNOFF PASS at both levels and every check passing.
-Today it stops in the top's detailed routing.
+Today it builds both levels to GDS and fails on the open items below.
 
 The project's own checks cover what the sign-off command does not measure:
 TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
@@ -108,32 +119,32 @@ limit, so no own clock-slew check applies.
 
 - Everything in `signoff/pending`. At the partition: IR drop (the logic
   column is joined to the SRAM region only by the Metal5 straps in the two
-  logic bands) and 0.039 ns of setup at the slow corner from the
-  `cfg_enable` port, which the flow closes on its own nominal extraction. At the top:
-  every check that needs a routed database.
-- The top's detailed route stalled near 1,650 violations, mostly Metal4
-  shorts at the partitions' south-edge pins and TopMetal1 spacing over the
-  partitions.
-- The partitions' clock pins are up to 0.5 ns later than the top's mean
-  register arrival, because every group's tree starts about 2 ns after
-  `clk_pix`; hold at the partitions' pixel inputs misses by up to 0.93 ns.
-  The planned fix is a negative minimum input delay on the partition's
-  pixel inputs, so that its own hold repair adds the delay.
-- On the top's clock-tree netlist, 142 registers of the pending table
-  (`u_pending.entry_header`) differ from the RTL in the sign-off command's
-  comparison while they equal the synthesized netlist; not yet diagnosed.
-  The crossing check reports 396 pixel-to-ring paths, which are chain links
-  of shift group 4 through the scan data pins and still need a crossing
-  entry.
+  logic bands) and one SRAM data input 0.004 ns short of hold at the slow
+  corner.
+- At the top, setup misses by up to 1.121 ns on wires of about 2 mm from
+  the channel pipelines into the merge unit, since the top splits no long
+  wire (a buffer over a partition finds no row). The partitions' registers
+  arrive about 0.68 ns before the top's mean, which fails the port-skew
+  check in functional mode. The tree builder takes each partition pin's
+  insertion from the view's clock-tree path arcs (0.95 to 1.74 ns around a
+  mean of 1.43 ns); the cause of the gap was not examined.
+- The top keeps 132 nets over the antenna ratio: its antenna rounds after
+  detailed routing did not converge (Metal4 shorts), so the stage keeps the
+  clean detailed route. Sign-off's DRC finds 13 TopMetal1 spacing faults
+  over the centre SRAMs that the router did not report.
+- The sign-off command's IR check cannot place the chip's taps on the
+  partitions, which lie on the partitions' own TopMetal1 pins; the top
+  draws no TopMetal1 over the partitions. The top's functional and shift IR
+  are therefore not measured.
+- The eight partition `scan_in` pins differ from the RTL in equivalence,
+  because stitching puts each group's top flops ahead of its partition.
+  Putting the partition first on each chain would keep them as in the RTL.
+- The test_mode net crosses the die unbuffered (5.9 ns slew), because
+  repair leaves nets under case analysis alone; `scan_out` has no output
+  delay in functional mode.
 - No ECO stage: a routed database read back into a new session gave the
   detailed router over 170,000 false faults, so repair after routing runs
-  only inside the routing session (antenna rounds).
-- The top in this session was built on partition views from an earlier
-  build of the same day, with make told not to rebuild the partition; a
-  clean build uses the final views.
-- Flat timing and the port-skew check have run only without the top's
-  parasitics (its clock-tree netlist, ideal top clocks), since the top has
-  no extraction.
+  only inside the routing session.
 - Mutant survivors: at the top, an extra row read on one bank, the
   scan-enable hold on one merge-table write enable and the partitions'
   reset and start registers, which the top's run signal makes redundant;
