@@ -254,13 +254,15 @@ write_db $out/5_2_route.odb
 # into a new session gave the detailed router over 100,000 false shorts and
 # min-area faults on its kept wires, and repair on extracted parasitics after
 # detailed routing stops on the estimator's state (EST-0104).
-# At the top the first round's route did not converge (154 faults after 21
-# iterations, 83 of them Metal4 shorts), so its rounds add diodes only and
-# leave the existing wires as they are.
-set round_options [expr {[llength $partitions] ? "-diode_only" : ""}]
+# The top runs no rounds. Its round's route did not converge twice, with
+# jumpers and diodes (154 faults after 21 iterations, 83 of them Metal4
+# shorts) and with diodes only (223 after 6, 142 Metal4 shorts), so the top
+# keeps its clean detailed route and the nets over the antenna ratio stay
+# open.
+set max_rounds [expr {[llength $partitions] ? 0 : 3}]
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$round_options
+while {[check_antennas] > 0 && $antenna_rounds < $max_rounds} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route -output_drc $reports/5_3_antenna_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

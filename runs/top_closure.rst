@@ -189,7 +189,11 @@ shift and capture constraints made things worse (chain 9's ports bounded to
 recorded run passes LVS, equivalence and the RTL comparison on every
 register, output, clock and reset, gate-level simulation (24 of 24), the
 bench, coverage, mutants, crossings, placement, grid, macros, power and the
-constraint checks. Open:
+constraint checks::
+
+    SIGNOFF OPEN fenugreek_pcu (not signed off): 19 passed; open: equiv, rtl, routing, antenna, ir, drc, slack, clocks, electrical, constrained, levels
+
+Open:
 
 .. list-table::
    :header-rows: 1

@@ -21,10 +21,11 @@ whole sign-off run each, recorded in `runs/signoff.csv`. The partition
 the comparison with the RTL, gate-level simulation, setup, clocks and
 electrical limits; it stays open on IR drop (0.735% and 0.752% against
 0.6%) and on one SRAM data input that misses hold by 0.004 ns at the slow
-corner. The top passes LVS, equivalence and the RTL comparison on every
-register, gate-level simulation, the bench, coverage, mutants, placement,
-grid, crossings and the power figures; it stays open on setup (-1.121 ns),
-hold, DRC (TopMetal1 and Metal2 spacing), antennas (132 nets), clock slew,
+corner. The top's run gives SIGNOFF OPEN with 19 checks passed, among
+them LVS, equivalence and the RTL comparison on every register, gate-level
+simulation, the bench, coverage, mutants, placement, grid, crossings and
+the power figures; it stays open on setup (-1.121 ns), hold, DRC (13
+TopMetal1 spacing faults), antennas (132 nets), clock slew,
 slew and capacitance on a few long nets, the IR check (which cannot place
 the taps on the partitions) and port skew. The RTL and the outline are
 frozen (see the plan). Every open item stands in `signoff/pending` with its
@@ -38,7 +39,7 @@ figure and cause.
 | hold, `pcu_chan` | slack 0 at every corner | -0.004 ns (slow, one SRAM input) | same |
 | power, `pcu_chan`, workload | | 36.7 mW (typical) | same |
 | setup, top | 8.695 ns, slack 0 | -1.121 ns (slow, func) | `signoff run signoff/fenugreek_pcu.toml --record` |
-| hold, top | slack 0 | -0.032 ns (fast, func, pixel inputs) | same |
+| hold, top | slack 0 | -0.032 ns (fast, func, pixel inputs); -0.771 ns (slow, shift and capture, ring to group 4) | same |
 | throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
 | bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
 | gate-level runs | all pass | 24 of 24 at each level, final netlists | sign-off runs |
@@ -49,7 +50,7 @@ figure and cause.
 | IR drop, top, shift at 1.25 times | 1.25% | 0.263% VDD, 0.379% VSS | `make check-ir-shift` |
 | IR drop, top, functional | 1.0% | not measured (the sign-off command cannot place the taps) | sign-off run |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
-| DRC, top | clean | TopMetal1 and Metal2 spacing (TM1.b, M2.b) | sign-off run |
+| DRC, top | clean | 13 TM1.b (TopMetal1 spacing) | sign-off run |
 | LVS, top | clean | clean (partitions and SRAMs as black boxes) | sign-off run |
 | antennas, top | clean | 132 nets | sign-off run |
 | hold buffers | under 10% of cell area | 1.13% `pcu_chan`, 4.37% top | `make check-hold-buffers` |
