@@ -253,3 +253,99 @@ Found while writing the specification
        the south band runs unbroken from edge to edge.
      - top global route (no overflow); floorplan check of the
        orientations
+
+Outline review
+--------------
+
+The outline was re-derived for a 5:1 die at 53% starting utilization
+(see *Floorplan* in the specification), and the new floorplan was reviewed
+against the requirements and the plan before its runs, by working concrete
+cases through it. The cases that passed include the die and core
+arithmetic (7.652 mm2, 52.9%), the strap alignment of all four partitions
+(96 and 24 strap pitches), the mirrored taps, the partition bands (218 long
+nets against about 560 tracks, 0.45 pins per um of edge against 2.08
+Metal2 tracks), the top's centre bands (about 150 nets against about 570
+tracks) and the south band (about 330 nets against about 440 tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A resistor model of the partition's grid (5 um TopMetal1 straps,
+       2 um Metal5 joining straps every 30.24 um, one tap) gave 9.2 to
+       9.7 mV over the SRAM strips and up to 13 mV in the logic column,
+       against 7.2 mV (0.6%). The first grid of the new outline, with the
+       Metal5 bridges, read 0.641% (VDD) and 0.699% (VSS) at the
+       full-load workload's 43.2 mW.
+     - serious
+     - The partition's TopMetal1 straps are 15 um wide (the partition
+       routes no signal on TopMetal1), and the SRAM strips' Metal5 straps
+       are carried on into the logic column.
+     - sign-off IR check of ``pcu_chan``
+   * - F2
+     - The top's grid joins the TopMetal1 drawn over a partition only at
+       the partition's south edge and at the tap, so the band under a
+       partition could be fed through one strap; the top's power and how
+       its run loads the partitions were not stated.
+     - serious
+     - The top's IR figure is measured by the sign-off command with the
+       chip's five taps per rail on the top's TopMetal1 over the
+       partitions; the top's band straps are extended into every
+       partition strap they meet.
+     - sign-off IR check of ``fenugreek_pcu``, own shift IR check
+   * - F3
+     - A 5 um strap fits two TopVia2 cuts across, so a tap carrying
+       34 mA needs the chip's landing to be wider than the strap; both
+       rails' taps lie on one line 25.68 um apart; two VDD straps are
+       equally near the block's centre.
+     - moderate
+     - The landing and its cut count are the chip's and are stated in the
+       integration notes; the partition straps are now 15 um wide. The
+       centre VDD tap is named (x = 3,060.00 um).
+     - integration notes
+   * - F4
+     - The Metal5 bridges of VDD crossed the VSS TopMetal1 strap in the
+       logic column, where its via stacks to the rails sit on Metal5 in
+       every row: 72 Metal5 shapes of the two nets overlapped in the first
+       grid.
+     - serious
+     - A bridge that would meet the other rail's via stacks jogs just
+       beyond the SRAM's edge to the nearest height that clears them by
+       0.5 um; the grid script counts the bridges and the overlaps fell
+       to 0.
+     - grid, LVS and DRC of ``pcu_chan``
+   * - F5
+     - SRAM strips 1 and 2 of the partition abut on their non-pin edges,
+       where the LEF's Metal2 obstructions come within 0.025 um of the
+       boundary.
+     - moderate
+     - Kept: the abutted pair passed the kit's DRC in every routed
+       partition so far; the top's SRAM pairs stand 20 um apart.
+     - DRC of ``pcu_chan``
+   * - F6
+     - With the outer channels' pipeline registers halfway to the centre
+       region's corner, the second half of channel 3's run to the combine
+       register was about 1.66 mm, over the plan's 1.5 mm.
+     - minor
+     - The outer channels' registers sit 300 to 550 um from the centre
+       region, so that both halves are 1.5 mm or less.
+     - top setup at sign-off
+   * - F7
+     - The specification did not account for 40 um of the centre
+       region's height.
+     - minor
+     - The SRAM column's halos and spacing are stated.
+     - specification
+   * - F8
+     - The BIST pin count (142, not 143), the partition's load centroid
+       (166 um inside the SRAM strips) and the tied bit-mask pins were
+       misstated or unstated.
+     - minor
+     - Corrected in the specification.
+     - specification

@@ -392,28 +392,8 @@ The block is a 5:1 strip with the sensor receiver on the north and the
 patch link on the south. From west to east it holds ``u_chan0`` and
 ``u_chan1`` (placed R0), the top's centre region, and ``u_chan2`` and
 ``u_chan3`` (placed MY), so that each partition's interface side faces the
-centre. The outline was fixed at RTL freeze:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Size
-   * - die
-     - 6,376.80 x 1,300.32 um (4.90:1)
-   * - core
-     - 6,336.48 x 1,262.52 um, 20.16 um and 18.90 um inside the die
-   * - partition
-     - 1,200.48 x 1,141.56 um, against the core's north edge
-   * - channel between the partitions of a pair
-     - 32.16 um
-   * - centre region
-     - 1,470.24 um wide
-   * - south band under the partitions
-     - 120.96 um high
-
-The outline follows from the synthesized area of every level over the top's
-core (synthesis of the frozen RTL):
+centre. The outline follows from the synthesized area of every level over
+the top's core (synthesis of the frozen RTL):
 
 .. list-table::
    :header-rows: 1
@@ -430,33 +410,93 @@ core (synthesis of the frozen RTL):
      - 493,834 um2
    * - total
      - 3,899,389 um2
-   * - core
-     - 7,999,933 um2
-   * - starting utilization
-     - 48.7%
 
-The starting target of 53% on a 5:1 outline asks for a core of about
-6,065 x 1,213 um. That core cannot hold a partition and the south band
-below it, because the partition's height is set by its four SRAM strips
-and two logic bands of about 184 um, which were widened from 115 um after
-the first global route of the partition overflowed. The outline is
-therefore as tall as the partition, the south band and the core margins
-need, and as wide as the four partitions, two pair channels and the centre
-region need. It misses the utilization target (48.7% against 53% at
-synthesis, 51.3% on the placed netlists) and is 4.90:1 rather than 5:1; a
-5:1 die of the same height would be 125 um wider and lower still in
-utilization. The miss is listed among the open items of the sign-off.
+At the starting utilization of 53% this is a core of 7.36 mm2, and on a
+5:1 die with the core 20.16 um and 18.90 um inside it a die of about
+6,180 x 1,236 um. The height and the width are then set by the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 6,171.36 x 1,239.84 um (4.98:1, 7.652 mm2)
+   * - core
+     - 6,131.04 x 1,202.04 um (318 rows), 52.9% at synthesis
+   * - partition
+     - 1,200.48 x 1,081.08 um, against the core's north edge
+   * - south band under the partitions
+     - 120.96 um high
+   * - channel between the partitions of a pair
+     - 32.16 um
+   * - centre region
+     - 1,264.80 um wide
+
+The die width is the smallest in the 6,150 to 6,212 um range for which the
+partitions' TopMetal1 straps (one pair every 51.36 um) line up with one top
+grid in all four positions: the core width less one partition must be a
+whole number of strap pitches (96 here), as must the distance between the
+partitions of a pair (24). The height is the partition, the south band and
+the core margins.
+
+Partition
+~~~~~~~~~
 
 In a partition the four line-buffer SRAMs (784.48 x 191.34 um each) are
 stacked as horizontal strips against the outer side. Their pins lie on one
 long edge, so the strips face in pairs across two logic bands, and a logic
-column about 380 um wide runs on the interface side. The pixel pins are on
-the partition's north edge above that column; every other pin is on its
-south edge at the inner corner. The centre region stacks the patch-FIFO
-SRAMs just above the south band, pins down towards the link pins, and the
-merge-table SRAMs above them, pins down. The south band runs unbroken from
-the west edge to the east edge and carries the flag, request and row buses
-and their pipeline registers.
+column about 400 um wide runs on the interface side. The pixel pins are on
+the partition's north edge above that column, and every other pin is on its
+south edge at the inner corner.
+
+A core of 1,073.52 um less the four strips (765.36 um) leaves two bands of
+154.08 um. Each band faces the pin edges of two SRAMs, 206 functional pins
+each, of which the 64 bit-mask pins are tied high beside it (the 142 BIST
+pins of each are tied off there too). About 218 nets
+per band run its length to the logic column: the read data of both SRAMs
+from their capture registers (128), the write data from the register that
+serves the pair (64), and addresses and controls (26). A band offers
+367 horizontal tracks on each of Metal3 and Metal5 (0.42 um pitch); with
+the router's 15% adjustment and the Metal5 supply straps about 570 remain,
+so the long nets take under 40% of them. Bands of 115 um overflowed at the
+pin edges in the first partition route, and bands of 184 um routed clean;
+the 154 um bands route without overflow (see the run records).
+
+Centre region and south band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre region (1,264.80 um) is narrower than two SRAMs side by side
+(1,371 um for the FIFO pair), so the four top SRAMs stand in one column in
+the middle of it, in two pairs whose pin edges face each other across a
+logic band. The merge tables (702.83 x 136.97 um) sit next to the south
+band, where the flags arrive, with a band of 160 um between them; the patch
+FIFO (685.49 x 219.77 um) sits above them with a band of 155 um. Each band
+faces two SRAMs of 218 and 220 functional pins. Logic columns of about
+270 um run on either side of the SRAM column, which stands 10 um above the
+south band, with 20 um between the pairs, and ends 22.6 um below the core's
+north edge.
+
+The south band runs unbroken from the west edge to the east edge and
+carries the flag, request and row buses and their pipeline registers on
+Metal3 and Metal5. Under ``u_chan1`` it carries both west channels' ports
+(about 130 nets each) and the west-edge ring and scan nets, about 330 nets
+against about 440 horizontal tracks left in 120.96 um after the router's
+adjustment and the supply straps.
+
+The pipeline registers of ``u_chan1`` and ``u_chan2`` sit under their
+partition's inner corner, next to the centre region. Those of ``u_chan0``
+and ``u_chan3`` sit beside them, 300 to 550 um from the centre region
+(x = 1,903 to 2,153 um and 4,018 to 4,268 um). An outer channel's run then
+splits into a first half of 0.7 to 1.0 mm from the partition's corner and a
+second half of 1.2 to 1.5 mm on through the centre region's corner to the
+merge band (the combine register at about x = 3,086 um, y = 370 um), each
+within the plan's 1.5 mm and one cycle. No top cell can sit over a
+partition, so every net that would join the south band outside the centre
+region to a cell above the band inside it is split by a buffer at the
+centre region's lower corner on its side. Every top net then lies in the
+band or in the centre region, and repair places repeaters every 500 um in
+rows.
 
 Power
 -----
@@ -471,9 +511,24 @@ clears the rails' via stacks, and it connects to TopMetal1 only. The top
 builds the same grid up to TopMetal1, with its joining straps outside the
 partitions and SRAMs, and uses no TopMetal2, which is the chip's. The chip
 feeds five taps per rail from its TopMetal2 along the long centreline
-(y = 650.16 um): one on the centre strap pair of each partition (x = 625.92
-um for VDD and 600.24 um for VSS in the partition's own coordinates, mirrored
-with it) and one on the strap pair nearest the block's centre.
+(y = 619.92 um, 480.06 um in a partition's own coordinates): one on the
+strap pair of each partition that crosses its load centroid (x = 625.92 um
+for VDD and 600.24 um for VSS in the partition's own coordinates, mirrored
+with it) and one on the strap pair nearest the block's centre. The top
+draws TopMetal1 of its own over each partition strap, on the same net, so
+that the chip's taps meet the top's wires.
+
+The partition's load centroid (x = 622 um) lies about 160 um inside its SRAM
+strips, which draw about 15 mW of the 37 mW workload power, while its logic
+draws 22 mW, 14 mW of it in the logic column. The SRAM strips' Metal5 straps (2.2 um, one pair
+every 15 um) end at the last TopMetal1 strap over the strips, so the first
+grid fed the logic column from the tap only through the Metal5 straps of the
+two bands, and the column dropped about 3 mV more than the strips. Each
+strip strap is therefore carried on over the strip's edge to the first
+TopMetal1 strap of its net in the logic column. A VDD strap passes a VSS
+TopMetal1 strap on its way, whose via stacks to the rails sit on Metal5 in
+every row, so it jogs just beyond the strip's edge to the nearest height
+that clears them by 0.5 um.
 
 The requirement of 2% static drop per rail at 1.25 times the workload's
 power is shared between the levels, since their drops add: 0.6% for the

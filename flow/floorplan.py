@@ -146,29 +146,45 @@ def fenugreek_pcu(plan):
     centre = (xs[1] + width, xs[2])
     south_band = core_y1 - height
 
-    # Patch FIFO just above the south band, pins down; merge tables above it,
-    # pins down. The south band stays open across the centre, since the buses
-    # between the west and east partitions run in it.
+    # The centre region is narrower than two SRAMs side by side, so the four
+    # stand in one column in pairs whose pin edges face each other across a
+    # logic band: the merge tables next to the south band, where the flags
+    # arrive, and the patch FIFO above them.
     fifo = plan.instances_of(SRAM_FIFO)
     merge = plan.instances_of(SRAM_MERGE)
     if len(fifo) != 2 or len(merge) != 2:
         sys.exit(f"error: expected 2 patch-FIFO and 2 merge-table SRAMs, found {len(fifo)} and {len(merge)}")
-    fifo_width = plan.um(fifo[0].getMaster().getWidth())
-    fifo_height = plan.um(fifo[0].getMaster().getHeight())
-    fifo_y = core_y1 - height + halo
-    plan.place(fifo[0], snap(centre[0] + halo), fifo_y, "R0")
-    plan.place(fifo[1], snap(centre[1] - halo - fifo_width), fifo_y, "R0")
-    merge_width = plan.um(merge[0].getMaster().getWidth())
-    merge_y = fifo_y + fifo_height + 150.0
-    spare = (centre[1] - centre[0] - 2 * merge_width) / 3
-    plan.place(merge[0], snap(centre[0] + spare), merge_y, "R0")
-    plan.place(merge[1], snap(centre[1] - spare - merge_width), merge_y, "R0")
+    middle = (centre[0] + centre[1]) / 2
+    merge_band = 160.0
+    fifo_band = 155.0
+    y = south_band + halo
+    for pair, band in ((merge, merge_band), (fifo, fifo_band)):
+        pair_width = plan.um(pair[0].getMaster().getWidth())
+        pair_height = plan.um(pair[0].getMaster().getHeight())
+        x = snap(middle - pair_width / 2)
+        plan.place(pair[0], x, y, "MX")
+        plan.place(pair[1], x, y + pair_height + band, "R0")
+        y += 2 * pair_height + band + 2 * halo
+    if y - halo > core_y1:
+        sys.exit(f"error: the SRAM column ends at {y - halo:.2f}, above the core's top edge {core_y1:.2f}")
 
-    # bus pipeline registers under each partition's inner corner
+    # Bus pipeline registers of the inner channels under their partition's
+    # inner corner. Those of the outer channels sit next to them, in the
+    # 250 um of band that ends 300 um short of the centre region, so that
+    # neither half of an outer channel's run, from the partition's corner to
+    # the register and on through the centre region's corner to the merge
+    # band, exceeds 1.5 mm.
     for index, inst in enumerate(chans):
         cells = [cell for cell in plan.block.getInsts() if cell.getName().startswith(f"u_pipe{index}.")]
         inner = xs[index] + width if index < 2 else xs[index]
-        low, high = (inner - 300.0, inner) if index < 2 else (inner, inner + 300.0)
+        if index == 1:
+            low, high = inner - 300.0, inner
+        elif index == 2:
+            low, high = inner, inner + 300.0
+        elif index == 0:
+            low, high = centre[0] - 550.0, centre[0] - 300.0
+        else:
+            low, high = centre[1] + 300.0, centre[1] + 550.0
         plan.region(f"pipe{index}", cells, (low, core_y0, high, south_band - halo))
 
     # pixel ports straight above the partitions' pixel pins
@@ -185,8 +201,8 @@ def fenugreek_pcu(plan):
 
     west = ["clk_ring", "rst_ring_n", "clk_test", "test_mode", "scan_en"] + plan.ports(r"scan_in.*") \
         + plan.ports(r"scan_out.*") + plan.ports(r"ring_in_.*")
-    plan.place_pins(west, "west", core_y0 + 2 * halo, PIN_PITCH, "Metal3")
-    plan.place_pins(plan.ports(r"ring_out_.*"), "east", core_y0 + 2 * halo, PIN_PITCH, "Metal3")
+    plan.place_pins(west, "west", core_y0 + halo, 4 * ROW_TRACK_PITCH, "Metal3")
+    plan.place_pins(plan.ports(r"ring_out_.*"), "east", core_y0 + halo, 4 * ROW_TRACK_PITCH, "Metal3")
 
 
 def main():

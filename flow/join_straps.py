@@ -38,7 +38,7 @@ def main():
                     if box.isVia() or box.getTechLayer().getName() != layer.getName():
                         continue
                     for pin in pins:
-                        if box.xMin() != pin.xMin() or box.xMax() != pin.xMax():
+                        if box.xMin() < pin.xMin() or box.xMax() > pin.xMax():
                             continue
                         if 0 < pin.yMin() - box.yMax() <= reach:
                             odb.dbSBox_create(swire, layer, box.xMin(), box.yMax(), box.xMax(), pin.yMin() + overlap, "STRIPE")
@@ -47,6 +47,25 @@ def main():
                             odb.dbSBox_create(swire, layer, box.xMin(), pin.yMax() - overlap, box.xMax(), box.yMin(), "STRIPE")
                             joined += 1
     print(f"joined {joined} TopMetal1 straps to block supply pins")
+
+    # The chip's taps land on the partitions' TopMetal1 straps, so the top
+    # draws its own TopMetal1 over each of them, on the same net, and a tap
+    # meets a wire of the top.
+    covered = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+                continue
+            pins = pin_boxes(iterm, layer)
+            if not pins:
+                continue
+            swire = odb.dbSWire_create(iterm.getNet(), "ROUTED")
+            for pin in pins:
+                odb.dbSBox_create(swire, layer, pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax(), "STRIPE")
+                covered += 1
+    print(f"drew TopMetal1 over {covered} block supply pin straps")
     design.writeDb(path)
 
 

@@ -13,11 +13,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# the TopMetal1 columns are symmetric about the block's centre line and reach
-# its edges, so that a mirrored partition offers the top the same pin columns
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch $::env(FLOW_STRAP_PITCH) -offset $::env(FLOW_STRAP_OFFSET) \
-  -spacing [expr {$::env(FLOW_STRAP_PITCH) / 2 - 5.0}] -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The TopMetal1 columns are symmetric about the block's centre line and
+# reach its edges, so that a mirrored partition offers the top the same pin
+# columns. A partition routes no signal on TopMetal1, so its straps are
+# wider than the top's, which gives the Metal5 straps three times the vias
+# to them: the chip's tap feeds a partition's whole current into one pair,
+# and those vias carried most of its drop. The via stacks down to the rails
+# keep three columns, so that the lower layers keep their tracks.
+set strap_width $::env(FLOW_STRAP_WIDTH)
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $::env(FLOW_STRAP_PITCH) -offset $::env(FLOW_STRAP_OFFSET) \
+  -spacing [expr {$::env(FLOW_STRAP_PITCH) / 2 - $strap_width}] -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 
 # the memories' supply pins run upright on Metal4 and are crossed by Metal5
 foreach master $::env(FLOW_GRID_MACROS) {
@@ -51,6 +57,130 @@ foreach inst [$block getInsts] {
     lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+
+# In a partition, the memories' Metal5 straps end at the last TopMetal1 strap
+# over each memory, so the logic column beside the memories was joined to the
+# chip's tap (over the memories, at the load centroid) only by the Metal5
+# straps of the two logic bands, and its cells dropped about 3 mV more than
+# the memories' (pcu_chan sign-off IR run, 0.735%). Each memory strap is
+# carried on as a bridge over the memory's edge to the first TopMetal1 strap
+# of its net beyond it, at most BRIDGE_REACH away; the join straps below are
+# cut where they would meet a bridge. The top's memories stand in its own
+# grid and keep Metal5 free for the buses, so it draws none.
+set is_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcu_chan"} { set is_top 1 }
+}
+set bridge_reach [ord::microns_to_dbu 60.0]
+set space [ord::microns_to_dbu 0.5]
+set step [ord::microns_to_dbu 0.1]
+
+proc metal5_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lassign [$box getViaXY] x y
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "Metal5"} {
+            lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+          }
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc clear {shapes x0 y0 x1 y1 space} {
+  foreach shape $shapes {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sx0 < $x1 + $space && $x0 - $space < $sx1 && $sy0 < $y1 + $space && $y0 - $space < $sy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The bridges of one net pass the other net's TopMetal1 straps, whose via
+# stacks to the rails sit on Metal5 in every row. A bridge that would meet
+# one jogs just beyond the memory's edge to the nearest clear height.
+set bridges 0
+if {!$is_top} {
+  foreach net {VSS VDD} other {VDD VSS} {
+    set others [metal5_shapes [$block findNet $other]]
+    set columns {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend columns [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set columns [lsort -integer -index 0 $columns]
+    set pieces {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} { continue }
+        foreach inst [$block getInsts] {
+          if {![[$inst getMaster] isBlock]} { continue }
+          set m [$inst getBBox]
+          if {[$box xMin] < [$m xMin] - $halo || [$box xMax] > [$m xMax] + $halo || [$box yMin] < [$m yMin] || [$box yMax] > [$m yMax]} { continue }
+          if {[$box xMax] - [$box xMin] < ([$m xMax] - [$m xMin]) / 2} { continue }
+          # the first column of the net wholly beyond the memory's east edge
+          set target ""
+          foreach column $columns {
+            lassign $column cx0 cx1
+            if {$cx0 > [$m xMax] + $halo} {
+              if {$cx1 - [$m xMax] <= $bridge_reach} { set target $cx1 }
+              break
+            }
+          }
+          if {$target eq ""} { continue }
+          set y0 [$box yMin]
+          set y1 [$box yMax]
+          if {[clear $others [$box xMax] $y0 $target $y1 $space]} {
+            set drawn [list [list [$box xMax] $y0 $target $y1]]
+          } else {
+            set height [expr {$y1 - $y0}]
+            set jog [expr {[$m xMax] + $halo}]
+            set drawn ""
+            for {set offset $step} {$offset <= 4 * $height && $drawn eq ""} {incr offset $step} {
+              foreach shift [list $offset [expr {-$offset}]] {
+                set low [expr {$y0 + $shift}]
+                set high [expr {$y1 + $shift}]
+                set riser [list $jog [expr {min($y0, $low)}] [expr {$jog + $height}] [expr {max($y1, $high)}]]
+                if {[clear $others $jog $low $target $high $space] && [clear $others {*}$riser $space]} {
+                  set drawn [list [list [$box xMax] $y0 [expr {$jog + $height}] $y1] $riser [list $jog $low $target $high]]
+                  break
+                }
+              }
+            }
+          }
+          if {$drawn ne ""} {
+            lappend pieces {*}$drawn
+            incr bridges
+          }
+        }
+      }
+    }
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+      lappend macros [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    }
+  }
+  puts "pdn: $bridges Metal5 bridges from the memories' straps to the logic's TopMetal1 straps"
+  if {$bridges == 0} {
+    error "pdn: no Metal5 bridge drawn in a partition"
+  }
+}
+
 # a piece that crosses no TopMetal1 strap of its net would float
 proc crosses_column {columns x0 x1 y0 y1} {
   foreach column $columns {

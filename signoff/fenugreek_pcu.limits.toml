@@ -85,3 +85,20 @@ top_supply_layer = "TopMetal1"
 figure = "bench_patch_cycles"
 min = 33
 max = 33
+
+# outline: a 5:1 die at 53% starting utilization of the frozen RTL's
+# synthesized area (3,899,389 um2 of cells and SRAMs over a 7.36 mm2 core)
+[[goal]]
+figure = "die_area_um2"
+min = 7560000
+max = 7720000
+
+[[goal]]
+figure = "die_width_um"
+min = 6150
+max = 6212
+
+[[goal]]
+figure = "die_height_um"
+min = 1230
+max = 1242

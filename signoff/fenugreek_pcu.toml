@@ -21,8 +21,8 @@ report = "build/signoff/pcu_chan/report.json"
 # the chip's five taps per rail on the long centreline: the centre strap pair
 # of each partition and the pair nearest the block's centre
 [power]
-sources.VDD = [["TopMetal1", 646.08, 650.16], ["TopMetal1", 1878.72, 650.16], ["TopMetal1", 3162.72, 650.16], ["TopMetal1", 4498.08, 650.16], ["TopMetal1", 5730.72, 650.16]]
-sources.VSS = [["TopMetal1", 620.40, 650.16], ["TopMetal1", 1853.04, 650.16], ["TopMetal1", 3188.40, 650.16], ["TopMetal1", 4523.76, 650.16], ["TopMetal1", 5756.40, 650.16]]
+sources.VDD = [["TopMetal1", 646.08, 619.92], ["TopMetal1", 1878.72, 619.92], ["TopMetal1", 3060.00, 619.92], ["TopMetal1", 4292.64, 619.92], ["TopMetal1", 5525.28, 619.92]]
+sources.VSS = [["TopMetal1", 620.40, 619.92], ["TopMetal1", 1853.04, 619.92], ["TopMetal1", 3085.68, 619.92], ["TopMetal1", 4318.32, 619.92], ["TopMetal1", 5550.96, 619.92]]
 
 [[mode]]
 name = "func"
