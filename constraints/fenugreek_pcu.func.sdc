@@ -37,6 +37,16 @@ set link_outputs [get_ports {patch_valid patch_last patch_data[*]}]
 set_output_delay {*}$pixel_clock -max 3.9 $link_outputs
 set_output_delay {*}$pixel_clock -min 0.0 $link_outputs
 
+# Each scan_out carries its chain's last flop in functional mode too. It is
+# held to the budget of the partitions' own scan outputs, on the clock of
+# that flop (chain 9 is the ring domain's), so that its wire to the west edge
+# is repaired like any other output.
+set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$pixel_clock -max 2.5 $pixel_scan_outputs
+set_output_delay {*}$pixel_clock -min 0.0 $pixel_scan_outputs
+set_output_delay {*}$ring_clock -max 22.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[9]}]
+
 # register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_clock -max 22.0 $ring_inputs

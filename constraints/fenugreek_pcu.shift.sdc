@@ -18,6 +18,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan enable pins follow the top's scan enable register, not the port,
+# and a case value stops at a register. In shift the register holds the
+# port's high value, so it is held here too, or the functional paths through
+# the scan muxes would be timed on the shift clocks. Capture times it.
+set_case_analysis 1 [get_pins {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]

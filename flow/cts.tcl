@@ -296,7 +296,7 @@ if {$top_level} {
   set delay_master [[ord::get_db] findMaster sg13g2_buf_16]
   set stage_ns 0.095
   proc add_delay_stage {block master group} {
-    set mux [$block findInst "u_clock_ctrl.u_mux_group$group.u_mux"]
+    set mux [$block findInst "u_clock_ctrl.u_mux_[expr {$group eq "ring" ? "ring" : "group$group"}].u_mux"]
     set stage [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "group_delay_${group}_*"]] + 1}]
     set output [[$mux findITerm X] getNet]
     set net [odb::dbNet_create $block "group_delay_net_${group}_$stage"]
@@ -330,6 +330,65 @@ if {$top_level} {
   global_connect
   foreach group {0 1 2 3 4} root $group_roots group_mean $group_means {
     puts [format "group %d register mean %.3f ns, %.3f ns after its chain" $group $group_mean [mean [register_arrivals $root]]]
+  }
+
+  # In the test modes the ring domain and group 4 both run on clk_shift4,
+  # through their own muxes, and the ring's short tree clocked it about 2 ns
+  # ahead of group 4, so that the synchronizer inputs between the two missed
+  # hold in shift and capture. The ring mux gets a chain too, so that its
+  # tree below the mux matches group 4's.
+  set ring_mux [$block findInst u_clock_ctrl.u_mux_ring.u_mux]
+  set ring_root [[$ring_mux findITerm X] getNet]
+  set group4_mux [$block findInst u_clock_ctrl.u_mux_group4.u_mux]
+  set group4_tree [expr {[mean [register_arrivals [lindex $group_roots 4]]] - [arrival [$group4_mux getName]/X]}]
+  set ring_tree [expr {[mean [register_arrivals $ring_root]] - [arrival [$ring_mux getName]/X]}]
+  set stages [expr {int(round(($group4_tree - $ring_tree) / $stage_ns))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    add_delay_stage $block $delay_master ring
+  }
+  global_connect
+  puts [format "ring tree %.3f ns below its mux against group 4's %.3f ns, %d stages, %.3f ns after its chain" \
+    $ring_tree $group4_tree $stages [expr {[mean [register_arrivals $ring_root]] - [arrival [$ring_mux getName]/X]}]]
+
+  # The tree builder takes a partition's clock pin as a sink whose insertion
+  # is the view's max_clock_tree_path arc, while the partition's registers
+  # sit at its mean insertion, so they were clocked about 0.7 ns ahead of the
+  # top's registers. Each pin gets buffers in front of it for the difference.
+  set insertion_file ""
+  foreach lib $::env(FLOW_MACRO_LIBS) {
+    if {[string match *pcu_chan_slow.lib $lib]} {
+      set insertion_file [file rootname $lib].insertion
+    }
+  }
+  set source [open $insertion_file]
+  set insertion [string trim [read $source]]
+  close $source
+  set top_means {}
+  foreach root $group_roots {
+    lappend top_means [mean [register_arrivals $root]]
+  }
+  set top_mean [mean $top_means]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pcu_chan"} continue
+    set pin [$inst findITerm clk]
+    set before [expr {[arrival [$inst getName]/clk] + $insertion}]
+    set stages [expr {int(round(($top_mean - $before) / $stage_ns))}]
+    set box [$pin getBBox]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set name "[$inst getName]_clock_delay_$stage"
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      set cell [odb::dbInst_create $block $delay_master $name]
+      $cell setLocation [expr {[$box xMin] - $stage * [$delay_master getWidth]}] [expr {[$box yMin] - [ord::microns_to_dbu 15.0]}]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$cell findITerm X] connect $net
+    }
+    global_connect
+    puts [format "%s registers at %.3f ns against the top's %.3f ns, %d stages, %.3f ns after them" \
+      [$inst getName] $before $top_mean $stages [expr {[arrival [$inst getName]/clk] + $insertion}]]
   }
 }
 
@@ -376,6 +435,37 @@ foreach entry $sram_clocks {
 }
 if {[llength $sram_clocks]} {
   global_connect
+}
+
+# At the top a leaf buffer whose cluster's centre lay over an SRAM was
+# legalized into the south band, 340 um from its registers, and their clock
+# pins saw 439 ps of slew at the typical corner. Each leaf buffer goes back
+# to the centre of its registers before legalization.
+if {$top_level} {
+  set returned 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {!$sinks} continue
+    set x [expr {$x / $sinks}]
+    set y [expr {$y / $sinks}]
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > [ord::microns_to_dbu 60.0]} {
+      $inst setLocation $x $y
+      incr returned
+    }
+  }
+  puts "returned $returned leaf buffers to their registers"
 }
 detailed_placement
 

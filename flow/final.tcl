@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(FLOW_OUT)/5_route.odb
+read_db $::env(FLOW_OUT)/5_3_eco.odb
 
 # plain fill only: the kit's decap cells break M1.b
 set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

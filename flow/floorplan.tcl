@@ -16,7 +16,10 @@ initialize_floorplan -site CoreSite -die_area $::env(FLOW_DIE_AREA) -core_area $
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# TopMetal1 tracks at the layer's width plus spacing: at the LEF pitch of
+# 2.28 um two neighbouring tracks cannot both carry a wire (TM1.b)
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # abc buffers go; placement repairs what is needed

@@ -101,14 +101,37 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "left $feedthroughs port nets that reach only partition pins unbuffered"
 
-# a buffer at every other switching port; inputs under case analysis are left to insert_buffer later
+# a buffer at every other switching port
 buffer_ports -inputs -outputs
+
+# buffer_ports skips inputs under case analysis; at the top test_mode reaches
+# the whole die and clk_test the shift clock divider
+set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
+if {$top_level} {
+  foreach port {test_mode clk_test} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$port -net_name port_buffer_net_$port
+  }
+}
 
 global_placement -density $::env(FLOW_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max > $::env(FLOW_OUT)/3_place_repair.rpt
 
-repair_design -slew_margin 10 -cap_margin 10
+# At the top long wires are split by length, once each lies in the south
+# band or in the centre region. test_mode is freed for repair, which leaves
+# a net under case analysis alone, and held again after it.
+if {$top_level} {
+  source $::env(FLOW_DIR)/band_repeaters.tcl
+  band_junctions
+  hold_pixel_nets
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 500
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone

@@ -127,8 +127,8 @@ set_global_routing_layer_adjustment Metal3-$::env(FLOW_TOP_LAYER) 0.15
 # At the top, two more limits that the global router does not see. Over the
 # SRAMs Metal4 holds the macros' supply pins, 4.4 um wide every 8.8 um, and
 # routing there shorted to them; vertical wires cross the SRAMs on TopMetal1.
-# TopMetal1 tracks are 2.28 um apart, while a wire and its spacing take
-# 3.28 um, so about a third of them cannot be used side by side.
+# TopMetal1 carries the supply straps, which the global router counts only
+# in part.
 set partitions [get_cells -quiet -filter "ref_name == pcu_chan" *]
 if {[llength $partitions]} {
   foreach inst [$block getInsts] {
@@ -137,7 +137,7 @@ if {[llength $partitions]} {
     set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
   }
-  set_global_routing_layer_adjustment TopMetal1 0.45
+  set_global_routing_layer_adjustment TopMetal1 0.3
 }
 
 proc markers {path} {
@@ -164,11 +164,17 @@ if {$overflow} {
 # Repair on global-route parasitics. In a partition the detailed router's
 # detours round the SRAMs add up to twice the estimated load on the SRAM
 # output registers' long nets (423 fF extracted against 300 fF with a 10%
-# margin here), so long wires are split as well. At the top the long wires
-# cross the partitions, where a buffer finds no row (DPL-0036).
+# margin here), so long wires are split as well. At the top the nets that
+# stitching added are first split at the centre region's corners, as in
+# placement, and test_mode is freed for the repair.
 estimate_parasitics -global_routing
 if {[llength $partitions]} {
-  repair_design -slew_margin 30 -cap_margin 30
+  source $::env(FLOW_DIR)/band_repeaters.tcl
+  band_junctions
+  hold_pixel_nets
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
 }
@@ -189,7 +195,14 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # At the top the detailed route left 132 nets over the antenna ratio after a
 # margin of 20%; the top repairs with 30%.
 set antenna_margin [expr {[llength $partitions] ? 30 : 20}]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+if {[llength $partitions]} {
+  hold_pixel_nets 0
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+  remove_diodes_over_partitions
+  hold_pixel_nets 1
+} else {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+}
 
 # the diodes and jumpers load the repaired hold paths again
 estimate_parasitics -global_routing

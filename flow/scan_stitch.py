@@ -353,19 +353,18 @@ def stitch_top(level, partition_chains):
                 iterm.disconnect()
             inner = level.buffer_input(scan_in)
             if group < 4:
+                # the partition first, so that its scan_in is the port's, as in the RTL
                 block = level.block.findInst(f"u_chan{group}")
                 entry = pin(block, f"scan_in[{offset}]")
-                order = list(reversed(nearest_order(part, level.centre(entry), level)))
-                net = link(level, order, inner, enable)
-                if not order:
-                    net = inner
-                entry.connect(net)
+                entry.connect(inner)
                 exit_pin = pin(block, f"scan_out[{offset}]")
                 block_net = exit_pin.getNet() or level.new_net(f"u_chan{group}_scan_out_{offset}")
                 if exit_pin.getNet() is None:
                     exit_pin.connect(block_net)
-                drive_output(level, scan_out, block_net)
-                items = [("flop", inst.getName()) for inst in order] + [("block", (block.getName(), offset, lengths[offset]))]
+                order = nearest_order(part, level.centre(exit_pin), level)
+                net = link(level, order, block_net, enable)
+                drive_output(level, scan_out, net)
+                items = [("block", (block.getName(), offset, lengths[offset]))] + [("flop", inst.getName()) for inst in order]
             else:
                 order = nearest_order(part, level.centre(level.port(scan_in)), level)
                 net = link(level, order, inner, enable)

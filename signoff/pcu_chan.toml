@@ -19,10 +19,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # fed only at the chip's tap, on the TopMetal1 strap pair at the partition's
 # centre where the block's long centreline crosses it (the partition sits
-# 139.86 um above the top's origin)
+# 139.86 um above the top's origin, and the centreline is 619.92 um above it)
 [power]
-sources.VDD = [["TopMetal1", 625.92, 510.30]]
-sources.VSS = [["TopMetal1", 600.24, 510.30]]
+sources.VDD = [["TopMetal1", 625.92, 480.06]]
+sources.VSS = [["TopMetal1", 600.24, 480.06]]
 
 [[mode]]
 name = "func"
@@ -93,6 +93,37 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 [[extra_bench]]
-top = "pcu_chan_tb"
-files = ["tb/pcu_chan_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=thresholds +seed=3", "+test=offsets +seed=4", "+test=gaps +seed=5", "+test=restarts +seed=6", "+test=resets +seed=7", "+test=test_mode +seed=8", "+test=rows +seed=9", "+test=scan_hold +seed=10"]
+top = "fenugreek_pcu_tb"
+files = [
+  "rtl/pcu_sram_2p256x32.sv",
+  "rtl/pcu_sram_2p512x32.sv",
+  "rtl/pcu_clock_mux.sv",
+  "rtl/pcu_sync2.sv",
+  "rtl/pcu_reset_sync.sv",
+  "rtl/pcu_clock_ctrl.sv",
+  "rtl/pcu_reset_ctrl.sv",
+  "rtl/pcu_ring_node.sv",
+  "rtl/pcu_config_cdc.sv",
+  "rtl/pcu_capture_ctrl.sv",
+  "rtl/pcu_bus_pipe.sv",
+  "rtl/pcu_merge.sv",
+  "rtl/pcu_pending.sv",
+  "rtl/pcu_cut.sv",
+  "rtl/pcu_patch_fifo.sv",
+  "rtl/fenugreek_pcu.sv",
+  "tb/fenugreek_pcu_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=offsets_max",
+  "+test=offsets_mixed",
+  "+test=merge_shapes",
+  "+test=raw_break",
+  "+test=restart_stale",
+  "+test=framing",
+  "+test=config_traffic",
+  "+test=resets",
+  "+test=link_backpressure",
+  "+test=overflow",
+  "+test=valid_gaps",
+]
