@@ -23,46 +23,26 @@
     "sync": false
   },
   "bench": {
-    "top": "fenugreek_pcu_tb",
+    "top": "pcu_chan_tb",
     "files": [
-      "rtl/pcu_sram_2p256x32.sv",
-      "rtl/pcu_sram_2p512x32.sv",
-      "rtl/pcu_clock_mux.sv",
-      "rtl/pcu_sync2.sv",
-      "rtl/pcu_reset_sync.sv",
-      "rtl/pcu_clock_ctrl.sv",
-      "rtl/pcu_reset_ctrl.sv",
-      "rtl/pcu_ring_node.sv",
-      "rtl/pcu_config_cdc.sv",
-      "rtl/pcu_capture_ctrl.sv",
-      "rtl/pcu_bus_pipe.sv",
-      "rtl/pcu_merge.sv",
-      "rtl/pcu_pending.sv",
-      "rtl/pcu_cut.sv",
-      "rtl/pcu_patch_fifo.sv",
-      "rtl/fenugreek_pcu.sv",
-      "tb/fenugreek_pcu_tb.sv"
+      "tb/pcu_chan_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=offsets_max",
-      "+test=offsets_mixed",
-      "+test=merge_shapes",
-      "+test=raw_break",
-      "+test=restart_stale",
-      "+test=framing",
-      "+test=config_traffic",
-      "+test=resets",
-      "+test=link_backpressure",
-      "+test=overflow",
-      "+test=valid_gaps"
-    ],
-    "instance": "dut.u_chan0"
+      "+test=workload +seed=11",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=thresholds +seed=3",
+      "+test=offsets +seed=4",
+      "+test=gaps +seed=5",
+      "+test=restarts +seed=6",
+      "+test=resets +seed=7",
+      "+test=test_mode +seed=8",
+      "+test=rows +seed=9",
+      "+test=scan_hold +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pcu_model.py",

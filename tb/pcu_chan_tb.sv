@@ -8,6 +8,10 @@ module pcu_chan_tb;
   localparam int LatencyWords = 24;
   localparam int RowLatency = 6;
   localparam int RowSettle = 10;
+  localparam int WorkloadLines = 64;
+  localparam int WorkloadThreshold = 500;
+  localparam int WorkloadThresholdSpread = 240;
+  localparam int CutCycles = 33;
 
   // clock
   real period_ns = 8.695;
@@ -220,6 +224,7 @@ module pcu_chan_tb;
 
   function automatic int choose_threshold(int line);
     int x, m;
+    if (test_name == "workload") return WorkloadThreshold + draw(WorkloadThresholdSpread);
     if (test_name == "offsets" && line <= line_offset + 2) return chance(70) ? 0 : draw(6);
     if (test_name == "thresholds" || chance(35)) begin
       for (int attempt = 0; attempt < 8; attempt++) begin
@@ -260,6 +265,8 @@ module pcu_chan_tb;
     if (!flag_valid) begin
       if (running && now > flags_seen + 17 + LatencyWords)
         fail($sformatf("flag word %0d missing, %0d raw words captured", flags_seen, now));
+      if (test_name == "workload" && running && flags_seen > 0)
+        fail($sformatf("gap in the flag stream after word %0d with pixels valid in every cycle", flags_seen - 1));
       return;
     end
     if (!running) begin
@@ -496,6 +503,11 @@ module pcu_chan_tb;
       "restarts": lines = 1 + draw(planned_line_offset + 3);
       "resets", "test_mode": lines = 10 + draw(8);
       "thresholds": lines = planned_line_offset + 4 + draw(6);
+      "workload": begin
+        planned_line_offset = 1 + draw(3);
+        planned_pixel_offset = draw(1024);
+        lines = WorkloadLines;
+      end
       "scan_hold": begin
         planned_line_offset = 0;
         planned_pixel_offset = 0;
@@ -503,11 +515,12 @@ module pcu_chan_tb;
       end
       default: ;
     endcase
-    words_to_send = 128 * lines + (chance(50) ? draw(128) : 0);
+    words_to_send = 128 * lines + (chance(50) && test_name != "workload" ? draw(128) : 0);
     captures_planned++;
   endtask
 
   function automatic bit word_valid();
+    if (test_name == "workload") return 1;
     if (gap_left == 0) begin
       case (test_name)
         "gaps": gap_mode = 1 + draw(4);
@@ -547,7 +560,11 @@ module pcu_chan_tb;
           cfg_line_offset = 3'(planned_line_offset);
           cfg_pixel_offset = 10'(planned_pixel_offset);
           hold_offsets_until = cycle + 4;
-          next_threshold = 11'(test_name == "offsets" ? 0 : draw(700));
+          case (test_name)
+            "offsets": next_threshold = 0;
+            "workload": next_threshold = 11'(choose_threshold(0));
+            default: next_threshold = 11'(draw(700));
+          endcase
           threshold_due = 1;
           next_word = 1;
           send_state = Sending;
@@ -579,7 +596,7 @@ module pcu_chan_tb;
     enable_at[cycle + 3] = send_state == Sending;
 
     // offsets are held around the start and wander while capture runs
-    if (cycle > hold_offsets_until && chance(2)) begin
+    if (cycle > hold_offsets_until && test_name != "workload" && chance(2)) begin
       cfg_line_offset = 3'(draw(8));
       cfg_pixel_offset = 10'(draw(1024));
     end
@@ -713,6 +730,56 @@ module pcu_chan_tb;
     next_request = cycle + 4 + (test_name == "rows" || chance(30) ? 0 : draw(24));
   endtask
 
+  // back-to-back cuts of complete windows, one line request every four cycles
+  int cut_start = -CutCycles;
+  int window_line = 0;
+  int window_x = 0;
+  int cuts = 0;
+  int first_cut = 0;
+  int requests_sent = 0;
+
+  task automatic send_cuts();
+    int step, delay, first_line, newest, oldest;
+    cut_valid = 0;
+    request_at[cycle] = 0;
+    step = cycle - cut_start;
+
+    // a cut must end before the capture does, since the top flushes it at the stop
+    if (step >= CutCycles && running && send_state == Sending && words_to_send - next_word > CutCycles + 8) begin
+      delay = 16 + 128 * line_offset + pixel_offset / 8;
+      first_line = pixel_offset > 0 ? line_offset + 1 : line_offset;
+      case (draw(20))
+        0: window_x = 0;
+        1: window_x = 1016;
+        default: window_x = draw(1017);
+      endcase
+
+      // complete once the merge has passed the window's last word, and cut before the deadline
+      newest = flags_seen - 1 - (window_x + 7) / 8;
+      newest = newest >= 0 ? newest / 128 - 7 : -8;
+      oldest = flags_seen + delay + 48 - 2048 - window_x / 8;
+      oldest = oldest > 0 ? (oldest + 127) / 128 : 0;
+      if (oldest < first_line) oldest = first_line;
+      if (newest >= oldest) begin
+        window_line = newest - draw(newest - oldest + 1);
+        cut_start = cycle;
+        step = 0;
+        if (cuts == 0) first_cut = cycle;
+        cuts++;
+      end
+    end
+
+    if (step < 8 * 4 && step % 4 == 0) begin
+      cut_valid = 1;
+      cut_line = 4'((window_line + step / 4) % 16);
+      cut_x = 10'(window_x);
+      request_at[cycle] = 1;
+      request_line[cycle] = int'(cut_line);
+      request_x[cycle] = window_x;
+      requests_sent++;
+    end
+  endtask
+
   // main loop
   initial begin
     int limit;
@@ -729,6 +796,7 @@ module pcu_chan_tb;
       "test_mode": capture_total = 3;
       "rows": capture_total = 8;
       "scan_hold": capture_total = 3;
+      "workload": capture_total = 1;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -752,8 +820,9 @@ module pcu_chan_tb;
       end
       cfg_enable = enable_at[cycle];
       send_threshold();
-      if (cycle >= 6) send_request();
-      else request_at[cycle] = 0;
+      if (cycle < 6) request_at[cycle] = 0;
+      else if (test_name == "workload") send_cuts();
+      else send_request();
       follow_capture();
       if (finish_at == 0 && captures_planned >= capture_total && send_state == Idle && !running && rst_n) finish_at = cycle + 40;
       cycle++;
@@ -765,6 +834,13 @@ module pcu_chan_tb;
     if (cycle >= limit) fail("stimulus did not finish");
     if (flagged_words == 0 || rows_checked == 0) fail("nothing was checked");
     if (test_name == "resets" && resets < 3 || test_name == "test_mode" && held_resets < 3) fail("too few resets");
+    if (test_name == "workload") begin
+      $display("%s seed %0d: %0d cuts from cycle %0d, %0d row requests", test_name, seed, cuts, first_cut, requests_sent);
+      if (rows_checked != requests_sent) fail($sformatf("%0d of %0d rows checked", rows_checked, requests_sent));
+      if (cuts == 0 || CutCycles * cuts < 9 * (cycle - first_cut) / 10) fail("the cuts did not follow back to back");
+      if (5 * flagged_words < flag_words || 5 * flagged_words > 3 * flag_words)
+        fail($sformatf("%0d of %0d flag words flagged, outside 20 to 60%%", flagged_words, flag_words));
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
