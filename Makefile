@@ -26,6 +26,7 @@ bench-chan:
 
 include flow/flow.mk
 -include $(wildcard checks/*.mk)
+include flow/handoff.mk
 
 # constraints and taps before routing, on the placed partition and the synthesized top
 early: chan-place top-synth
@@ -64,14 +65,15 @@ flat-timing:
 	  done; \
 	done
 
-.PHONY: signoff
+.PHONY: signoff handoff
 # every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks; only SIGNOFF PASS at both levels and passing checks
 # let it succeed, and -k runs every check before the verdict
+SIGNOFF_ARGS ?=
 signoff: chan-final chan-abstract top-final
 	status=0; \
 	for level in pcu_chan fenugreek_pcu; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) | tee $(BUILD)/signoff_$$level.txt; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_$$level.txt; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.txt || status=1; \
 	done; \
 	$(MAKE) -k scan-sim scan-random flat-timing fourstate check-physical check-port-skew || status=1; \
