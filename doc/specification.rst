@@ -539,7 +539,9 @@ band is fed over millimetres of Metal5 from the centre tap.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 621341c, together with the outline above. The
+The RTL was frozen at commit 621341c, together with a first outline of
+6,376.80 x 1,300.32 um (4.90:1, 48.7%). The outline above, a 5:1 die at
+53%, was frozen at commit d9e9c07 from the same synthesized area. The
 RTL and the testbenches under ``rtl/`` and ``tb/`` change after it only for
 a failing test, a report or a review finding, which is named in the commit
 that makes the change. Coverage of lines and branches is held to 90% at both

@@ -219,10 +219,13 @@ def top_orientations(level):
     merge = level.macros(SRAM_MERGE)
     if len(fifo) != 2 or len(merge) != 2:
         raise ValueError(f"{len(fifo)} patch-FIFO and {len(merge)} merge-table SRAMs, expected 2 and 2")
-    if max(inst.getBBox().yMax() for inst in fifo) > min(inst.getBBox().yMin() for inst in merge):
-        return False, "the merge-table SRAMs are not above the patch-FIFO SRAMs"
-    expected = list(zip(chans, ["R0", "R0", "MY", "MY"])) + [(inst, "R0") for inst in fifo] \
-        + [(inst, "R0") for inst in merge]
+    if max(inst.getBBox().yMax() for inst in merge) > min(inst.getBBox().yMin() for inst in fifo):
+        return False, "the patch-FIFO SRAMs are not above the merge-table SRAMs"
+    # each pair faces its logic band: the lower one flipped, pins up
+    expected = list(zip(chans, ["R0", "R0", "MY", "MY"]))
+    for pair in (merge, fifo):
+        lower, upper = sorted(pair, key=lambda inst: inst.getBBox().yMin())
+        expected += [(lower, "MX"), (upper, "R0")]
     return orientations(level, expected)
 
 
