@@ -24,8 +24,10 @@ if [ $$code -ne 0 ]; then \
 fi
 endef
 
+# the log is what the results document reads
 check-physical:
-	$(MAKE) -k check-tm2 check-hold-buffers check-taps check-ir-shift
+	@mkdir -p $(CHECK_OUT)
+	@set -o pipefail; $(MAKE) --no-print-directory -k check-tm2 check-hold-buffers check-taps check-ir-shift 2>&1 | tee $(CHECK_OUT)/physical.log
 
 check-tm2:
 	@status=0; \
