@@ -353,7 +353,12 @@ if {$top_level} {
   # The tree builder takes a partition's clock pin as a sink whose insertion
   # is the view's max_clock_tree_path arc, while the partition's registers
   # sit at its mean insertion, so they were clocked about 0.7 ns ahead of the
-  # top's registers. Each pin gets buffers in front of it for the difference.
+  # top's registers. Each pin gets buffers in front of it for the difference,
+  # less a lead of 0.3 ns: the pixel inputs come straight from the north-edge
+  # ports, where the top places no hold buffer, and with the partitions at
+  # the top's mean they missed hold by 0.15 ns at the fast corner. The lead
+  # stays inside the port-skew limit of 0.5 ns.
+  set partition_lead_ns 0.3
   set insertion_file ""
   foreach lib $::env(FLOW_MACRO_LIBS) {
     if {[string match *pcu_chan_slow.lib $lib]} {
@@ -372,7 +377,7 @@ if {$top_level} {
     if {[[$inst getMaster] getName] ne "pcu_chan"} continue
     set pin [$inst findITerm clk]
     set before [expr {[arrival [$inst getName]/clk] + $insertion}]
-    set stages [expr {int(round(($top_mean - $before) / $stage_ns))}]
+    set stages [expr {int(round(($top_mean - $partition_lead_ns - $before) / $stage_ns))}]
     set box [$pin getBBox]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set name "[$inst getName]_clock_delay_$stage"

@@ -35,17 +35,20 @@ puts $summary "before setup_wns_ns [format %.3f $setup]"
 puts $summary "before hold_wns_ns [format %.3f $hold]"
 
 # Sign-off's slow corner reads larger wire RC than this extraction: the
-# partition's SRAM data inputs met hold here and missed by 0.004 ns there.
-# The repair keeps 0.1 ns on both checks.
+# partition's SRAM data inputs met hold here and missed by 0.004 ns there,
+# and at the top the merge unit's paths read 0.55 ns worse there. The repair
+# keeps 0.1 ns on hold, and on setup 0.1 ns in a partition and 0.6 ns at the
+# top.
 set margin 0.1
+set setup_margin [expr {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]] ? 0.6 : 0.1}]
 set before [pin_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {$setup < $margin} {
-  repair_timing -setup -setup_margin $margin -sequence sizeup,swap,buffer
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,buffer
 }
 if {$hold < $margin} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 2

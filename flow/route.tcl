@@ -193,8 +193,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # At the top the detailed route left 132 nets over the antenna ratio after a
-# margin of 20%; the top repairs with 30%.
-set antenna_margin [expr {[llength $partitions] ? 30 : 20}]
+# margin of 20%, and 72 after 30% (Metal3 ratios up to 246 against 200);
+# the top repairs with 50%.
+set antenna_margin [expr {[llength $partitions] ? 50 : 20}]
 if {[llength $partitions]} {
   hold_pixel_nets 0
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin

@@ -71,6 +71,12 @@ name = "scan_en"
 modes = ["capture"]
 input_ns = [0.0, 20.0]
 
+# the chains' last flops in functional mode, at the partitions' own scan_out budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
 [[crossing]]
 scheme = "other"
 from = ["rst_pix_n", "rst_ring_n"]
