@@ -75,7 +75,7 @@ set bridge_reach [ord::microns_to_dbu 60.0]
 set space [ord::microns_to_dbu 0.5]
 set step [ord::microns_to_dbu 0.1]
 
-proc metal5_shapes {net} {
+proc metal5_shapes {net {vias_only 0}} {
   set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -88,7 +88,7 @@ proc metal5_shapes {net} {
             lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
           }
         }
-      } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+      } elseif {!$vias_only && [[$box getTechLayer] getName] eq "Metal5"} {
         lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -108,11 +108,27 @@ proc clear {shapes x0 y0 x1 y1 space} {
 
 # The bridges of one net pass the other net's TopMetal1 straps, whose via
 # stacks to the rails sit on Metal5 in every row. A bridge that would meet
-# one jogs just beyond the memory's edge to the nearest clear height.
+# one jogs just beyond the memory's edge to the nearest clear height, which
+# also keeps it off its own net's via stacks: a bridge that ran beside one
+# left Metal5 notches under 0.21 um (M5.b).
+set notch [ord::microns_to_dbu 0.25]
 set bridges 0
 if {!$is_top} {
   foreach net {VSS VDD} other {VDD VSS} {
     set others [metal5_shapes [$block findNet $other]]
+    set pads {}
+    foreach pad [metal5_shapes [$block findNet $net] 1] {
+      set inside 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set m [$inst getBBox]
+        if {[lindex $pad 2] > [$m xMin] - $halo && [lindex $pad 0] < [$m xMax] + $halo && [lindex $pad 3] > [$m yMin] && [lindex $pad 1] < [$m yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} { lappend pads $pad }
+    }
     set columns {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
@@ -143,7 +159,7 @@ if {!$is_top} {
           if {$target eq ""} { continue }
           set y0 [$box yMin]
           set y1 [$box yMax]
-          if {[clear $others [$box xMax] $y0 $target $y1 $space]} {
+          if {[clear $others [$box xMax] $y0 $target $y1 $space] && [clear $pads [$box xMax] $y0 $target $y1 $notch]} {
             set drawn [list [list [$box xMax] $y0 $target $y1]]
           } else {
             set height [expr {$y1 - $y0}]
@@ -154,7 +170,8 @@ if {!$is_top} {
                 set low [expr {$y0 + $shift}]
                 set high [expr {$y1 + $shift}]
                 set riser [list $jog [expr {min($y0, $low)}] [expr {$jog + $height}] [expr {max($y1, $high)}]]
-                if {[clear $others $jog $low $target $high $space] && [clear $others {*}$riser $space]} {
+                if {[clear $others $jog $low $target $high $space] && [clear $others {*}$riser $space]
+                    && [clear $pads $jog $low $target $high $notch]} {
                   set drawn [list [list [$box xMax] $y0 [expr {$jog + $height}] $y1] $riser [list $jog $low $target $high]]
                   break
                 }
