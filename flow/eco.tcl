@@ -54,6 +54,46 @@ if {$hold < $margin} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 2
 }
 
+# At the top, two fixes that the functional repair cannot see. In the test
+# modes both sides of each configuration synchronizer run on clk_shift4, so
+# its first stage meets a same-edge hold check (-0.04 ns at the fast corner
+# in shift): each first stage gets a delay cell, which the 8 ns bound of the
+# functional crossing leaves room for. The pixel valid and start-of-line
+# nets are kept out of repair and ran 1.2 mm from a size-1 port buffer to
+# the partitions' north-edge pins (3.15 ns of slew at the slow corner): their
+# drivers are sized up.
+if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
+  set block [ord::get_db_block]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_config_cdc\.u_sync_[a-z_]+\.stage1} [$inst getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/D"]
+    if {![llength $pin]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "sync_hold_$delayed" -net_name "sync_hold_net_$delayed"
+    incr delayed
+  }
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set sized 0
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "pcu_chan"} continue
+    foreach name {pix_valid pix_sol} {
+      set net [[$partition findITerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+            && [[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+          $driver swapMaster $strong
+          incr sized
+        }
+      }
+    }
+  }
+  puts "eco: $delayed synchronizer first stages delayed, $sized pixel port buffers sized up"
+}
+
 # only new and resized cells move
 set block [ord::get_db_block]
 set locked {}
