@@ -83,3 +83,48 @@ again and their nets left to the antenna check.
      - detailed route with no violation; setup +0.252 ns and hold
        -0.128 ns at global route; 55 nets over the antenna ratio after
        detailed routing, by the flow's own check
+
+A trial top route on the first partition of the new outline, with the
+ECO stage, was signed off in full but for DRC (stopped after an hour):
+setup -0.278 ns at slow inside the merge unit, where sign-off's slow corner
+read 0.55 ns worse than the flow's extraction, and hold -0.154 ns at the
+fast corner at the pixel inputs, which the top cannot buffer, with the
+partitions now clocked at the top's register mean. The partitions were
+then clocked 0.3 ns ahead of the mean, inside the 0.5 ns port-skew limit,
+and the ECO keeps 0.6 ns of setup at the top; a second trial met setup in
+every mode and hold in the functional mode, and missed hold by 0.04 ns at a
+configuration synchronizer's first stage in shift. The ECO now puts a
+delay cell at each of the four first stages.
+
+Release build
+-------------
+
+The release build is a clean checkout of commit b5b4404 (the pending list
+aside, its files are those of ffbbd62), built by
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``. The first attempt of
+that build, at commit af89c2e, signed off the partition in every check but
+DRC, which found 6 M5.b notches where Metal5 bridges ran beside their own
+net's via stacks; the grid now keeps them 0.25 um away, and a script that
+measures the gaps found the 6 in that database and none in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Recorded run
+     - Release run
+   * - ``pcu_chan``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed (``--release``)
+   * - ``fenugreek_pcu``
+     - TOP_VERDICT
+     - not run
+
+.. figure:: fenugreek_pcu_release.png
+
+   The routed top of the release build.
+
+.. figure:: pcu_chan_release.png
+
+   The routed partition of the release build, with its 15 um TopMetal1
+   straps.

@@ -172,3 +172,57 @@ partitions.
      - 0 (router), 13 TM1.b (DRC)
      - 474,618 um2
      - `Top level: routing convergence <top_closure.rst>`_
+   * - ``pcu_chan``
+     - new outline (1,081.08 um high), global and detailed route
+     - +0.215 ns (global route)
+     - 0
+     - +0.150 ns (global route)
+     - 0
+     - 0
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``pcu_chan``
+     - grid trial 1: Metal5 bridges (IR 0.641% / 0.698%)
+     - +0.197 ns (global route)
+     - 0
+     - +0.150 ns (global route)
+     - 0
+     - 0
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``pcu_chan``
+     - grid trial 2: 15 um TopMetal1 with full-width via stacks; stopped on overflow
+     - 
+     - 
+     - 
+     - 1,163
+     - 
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``pcu_chan``
+     - grid trial 3: 15 um TopMetal1, via stacks of three columns (IR 0.504% / 0.523%)
+     - +0.259 ns (global route)
+     - 0
+     - +0.152 ns (global route)
+     - 0
+     - 0
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - new outline, two routes stopped in legalization on buffers over the partitions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - new outline, detailed route, ECO and sign-off run on the first partition of the new outline
+     - -0.278 ns
+     - -3.39 ns
+     - -0.154 ns (fast, pixel inputs)
+     - 0
+     - 0 (router)
+     - 
+     - `Outline and closure runs <outline_closure.rst>`_

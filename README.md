@@ -13,55 +13,70 @@ buffers and sends it as a 33-word packet on a 64-bit valid/ready link. It
 is configured over a register ring and has staggered scan shift clocks for
 five shift groups.
 
-![the routed top fenugreek_pcu](runs/fenugreek_pcu_routed.png)
+![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-The block is **not signed off**. Both levels are routed to GDS and have a
-whole sign-off run each, recorded in `runs/signoff.csv`. The partition
-`pcu_chan` passes 26 checks, among them DRC, LVS, antennas, equivalence,
-the comparison with the RTL, gate-level simulation, setup, clocks and
-electrical limits; it stays open on IR drop (0.735% and 0.752% against
-0.6%) and on one SRAM data input that misses hold by 0.004 ns at the slow
-corner. The top's run gives SIGNOFF OPEN with 19 checks passed, among
-them LVS, equivalence and the RTL comparison on every register, gate-level
-simulation, the bench, coverage, mutants, placement, grid, crossings and
-the power figures; it stays open on setup (-1.121 ns), hold, DRC (13
-TopMetal1 spacing faults), antennas (132 nets), clock slew,
-slew and capacitance on a few long nets, the IR check (which cannot place
-the taps on the partitions) and port skew. The RTL and the outline are
-frozen (see the plan). Every open item stands in `signoff/pending` with its
-figure and cause.
+The block is **not signed off**. Release 1.0 is the commit that states it
+here, built by `make signoff` from a clean checkout of commit b5b4404 (its
+files are those of this commit but for the run records, the pending list
+and the documents). The die
+is 6,171.36 x 1,239.84 um (5:1, 52.9% at synthesis).
+
+The partition `pcu_chan` is **signed off**: its recorded run gives SIGNOFF
+PASS with 27 checks passed, and its release run
+(`signoff run signoff/pcu_chan.toml --release`) SIGNOFF PASS with 28,
+the own bench meeting the release bars (lines 99.1%, branches 99.0%,
+mutants 90% and 100%). It meets setup by 0.527 ns and hold by 0.033 ns
+at every corner and mode, IR drop of 0.516% (VDD) and 0.542% (VSS)
+against 0.6% at the full-load workload's 43.0 mW, and is clean in DRC,
+LVS and antennas.
+
+The top `fenugreek_pcu` is **not signed off**. Its recorded run gives
+SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, equivalence and
+the RTL comparison, gate-level simulation, IR drop (0.764% and 0.687%
+against 1.0%), the outline goals, setup in every mode (+0.137 ns) and
+hold in shift and capture. It fails on hold at the pixel valid inputs of
+the capture control (-0.045 ns, fast) and on one clock pin's slew
+(154.4 ps against 150), and stays open on 54 nets over the antenna ratio
+and on the pixel ports, which meet the partitions' pins with no buffer.
+Each is described below and in `signoff/pending`.
 
 ## Targets and results
 
+Figures are from the release build (commit b5b4404), by the sign-off
+command's recorded runs (`signoff run signoff/NAME.toml --record`) and the
+own checks that `make signoff` runs; `runs/signoff.csv` holds the recorded
+figures, and the results document gives every mode and corner.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_pix` setup, `pcu_chan` | 8.695 ns, slack 0 | +0.319 ns (slow, routed, extracted) | `signoff run signoff/pcu_chan.toml --record` |
-| hold, `pcu_chan` | slack 0 at every corner | -0.004 ns (slow, one SRAM input) | same |
-| power, `pcu_chan`, workload | | 36.7 mW (typical) | same |
-| setup, top | 8.695 ns, slack 0 | -1.121 ns (slow, func) | `signoff run signoff/fenugreek_pcu.toml --record` |
-| hold, top | slack 0 | -0.032 ns (fast, func, pixel inputs); -0.771 ns (slow, shift and capture, ring to group 4) | same |
-| throughput `patch_cycles` | exactly 33 | 33 | bench, workload run |
-| bench runs | all pass | 12 of 12 (top bench) at both levels, 10 of 10 (partition bench) | `make bench`, `make bench-chan` |
-| gate-level runs | all pass | 24 of 24 at each level, final netlists | sign-off runs |
-| coverage, lines and branches | 90% | 99.1% / 99.0% partition, passes at the top | same |
-| mutants, `pcu_chan` | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (with the partition bench) | `make bench-chan` |
-| IR drop, `pcu_chan`, functional | 0.6% | 0.735% VDD, 0.752% VSS at the chip's tap | `signoff run signoff/pcu_chan.toml` |
-| IR drop, `pcu_chan`, shift at 1.25 times | 0.75% | 0.398% VDD, 0.344% VSS | `make check-ir-shift` |
-| IR drop, top, shift at 1.25 times | 1.25% | 0.263% VDD, 0.379% VSS | `make check-ir-shift` |
-| IR drop, top, functional | 1.0% | not measured (the sign-off command cannot place the taps) | sign-off run |
-| DRC, LVS, antennas, `pcu_chan` | clean | clean | sign-off run |
-| DRC, top | clean | 13 TM1.b (TopMetal1 spacing) | sign-off run |
-| LVS, top | clean | clean (partitions and SRAMs as black boxes) | sign-off run |
-| antennas, top | clean | 132 nets | sign-off run |
-| hold buffers | under 10% of cell area | 1.13% `pcu_chan`, 4.37% top | `make check-hold-buffers` |
-| TopMetal2 | none drawn (TM2.bR) | none in either GDS | `make check-tm2` |
-| supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
-| scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
-| divider from every state (R11) | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles, final netlists | `make scan-random` |
-| flat timing | slack 0 | setup -1.121 ns, hold -0.771 ns (shift) | `make flat-timing`, `runs/flat_timing_routed.txt` |
-| port-register skew | 500 ps (func) | +1.045 ns (slow), +0.760 ns (fast); shift and capture pass | `make check-port-skew` |
-| flat utilization | 53% at the start | 48.7% synthesized, 51.3% placed (open) | plan, *Floorplan* |
-| shift-group share | 25% per edge | at most 23.0% | run record *Scan stitching* |
+| outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.9% at synthesis | top, goals |
+| `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns (capture, slow); +0.630 ns (func, slow) | partition |
+| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.116 ns (func, fast) | partition |
+| IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
+| DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
+| bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 11 of 11 runs, 99.1% / 99.0%, 90% and 100% | partition, `--release` |
+| setup, top | slack 0 at 8.695 ns | +0.137 ns (func, slow); +0.202 ns (shift and capture, slow) | top |
+| hold, top | slack 0 | -0.045 ns (func, fast, pixel valid inputs); +0.065 ns (shift and capture, fast) | top |
+| IR drop, top, functional | 1.0% | 0.764% VDD, 0.687% VSS (partitions by their Liberty power, an estimate) | top |
+| DRC, LVS, top | clean | clean | top |
+| antennas, top | clean | 54 nets | top |
+| clock-pin slew, top | 150 ps at typical | 154.4 ps on one pin | top |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.437 ns (func, slow) | top |
+| throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
+| gate-level runs | all pass | 22 of 22 partition, 24 of 24 top | both |
+| hold buffers | under 10% of cell area | HOLD_BUF | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | IR_SHIFT | `make check-ir-shift` |
+| TopMetal2 | none drawn | TM2 | `make check-tm2` |
+| supply taps | five per rail on the centreline | TAPS | `make check-taps` |
+| scan shift through every chain | passes | SCAN_SIM | `make scan-sim` |
+| divider from every state | settles in 5 cycles | SCAN_RANDOM | `make scan-random` |
+| four-state after reset | no X at outputs and registers | FOURSTATE | `make fourstate` |
+| flat timing | slack 0 | FLAT | `make flat-timing` |
+| port-register skew across the levels | 500 ps (func) | PORT_SKEW | `make check-port-skew` |
+| shift-group share | 25% per edge | at most 23.0% | stitching stage |
+
+"partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
+`signoff run signoff/fenugreek_pcu.toml --record` of the release build.
 
 ## Layout of the repository
 
@@ -105,7 +120,11 @@ The stages of each level can be run one by one, for example
 each and then the project's own checks (`scan-sim`, `scan-random`,
 `flat-timing`, `fourstate`, `check-physical`, `check-port-skew`); it
 succeeds only with SIGNOFF PASS at both levels and every check passing.
-Today it builds both levels to GDS and fails on the open items below.
+`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`,
+and a later `signoff run signoff/NAME.toml --release` compares a release
+with them. After it, `make handoff` builds the views for the chip top (see
+the integration notes) into `build/handoff`, and `make results` writes the
+results document from the sign-off reports and the own checks.
 
 The project's own checks cover what the sign-off command does not measure:
 TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
@@ -118,40 +137,37 @@ limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-- Everything in `signoff/pending`. At the partition: IR drop (the logic
-  column is joined to the SRAM region only by the Metal5 straps in the two
-  logic bands) and one SRAM data input 0.004 ns short of hold at the slow
-  corner.
-- At the top, setup misses by up to 1.121 ns on wires of about 2 mm from
-  the channel pipelines into the merge unit, since the top splits no long
-  wire (a buffer over a partition finds no row). The partitions' registers
-  arrive about 0.68 ns before the top's mean, which fails the port-skew
-  check in functional mode. The tree builder takes each partition pin's
-  insertion from the view's clock-tree path arcs (0.95 to 1.74 ns around a
-  mean of 1.43 ns); the cause of the gap was not examined.
-- The top keeps 132 nets over the antenna ratio: its antenna rounds after
-  detailed routing did not converge (Metal4 shorts), so the stage keeps the
-  clean detailed route. Sign-off's DRC finds 13 TopMetal1 spacing faults
-  over the centre SRAMs that the router did not report.
-- The sign-off command's IR check cannot place the chip's taps on the
-  partitions, which lie on the partitions' own TopMetal1 pins; the top
-  draws no TopMetal1 over the partitions. The top's functional and shift IR
-  are therefore not measured.
-- The eight partition `scan_in` pins differ from the RTL in equivalence,
-  because stitching puts each group's top flops ahead of its partition.
-  Putting the partition first on each chain would keep them as in the RTL.
-- The test_mode net crosses the die unbuffered (5.9 ns slew), because
-  repair leaves nets under case analysis alone; `scan_out` has no output
-  delay in functional mode.
-- No ECO stage: a routed database read back into a new session gave the
-  detailed router over 170,000 false faults, so repair after routing runs
-  only inside the routing session.
-- Mutant survivors: at the top, an extra row read on one bank, the
-  scan-enable hold on one merge-table write enable and the partitions'
-  reset and start registers, which the top's run signal makes redundant;
-  in the partition, a pointer value reachable only from a start without
-  a sol word and two SRAM read-enable changes with identical port traces.
-  At a release, where only the design's own bench counts, the partition
-  reaches 66.7% of its mutants, below the 85% bar.
-- The outline misses the 53% starting utilization and the 5:1 ratio
-  (48.7% and 4.90:1); the derivation is in the plan.
+Every item below is in `signoff/pending` with its figure and cause, or is
+named here as a miss of the release build.
+
+- Top antennas: 54 nets over the antenna ratio on Metal3 (ratios up to
+  270 against 200) after detailed routing. A 50% margin in the repair
+  before detailed routing left about as many as 30% did, so the nets are
+  broken by the detailed router's detours; the top runs no antenna rounds
+  after detailed routing, since their re-route did not converge in the
+  first outline.
+- Top port buffers: the 256 pixel ports meet the partitions' pins under
+  the north edge with no buffer between, since the top has no rows there.
+  Each pin has the partition's own input buffer behind it, which the top's
+  check does not see.
+- Top hold at the pixel valid inputs of the capture control: -0.045 ns at
+  the fast corner (pix1_valid to u_capture_ctrl.valid_port[1], 4
+  endpoints). The ECO sized the pixel valid and start-of-line port buffers
+  to size 8, on a slew miss that was in fact on the scan inputs of
+  u_chan3, and those nets are kept out of hold repair. Not on the pending
+  list of the release build; the sizing is to be taken out.
+- Top slew on the scan inputs of u_chan3 (3.39 ns at slow against 2.51 ns):
+  the 5 mm nets from the west-edge `scan_in[6]` and `scan_in[7]` buffers
+  to u_chan3 are held at 0 by the functional constraints' case analysis,
+  which repair leaves alone. Freeing them for repair, as test_mode is, is
+  the fix; not in the release build.
+- Top clock-pin slew: 154.4 ps at typical against 150 ps on one pin
+  (u_pipe0.merge_flag_amp[4]); the leaf was not examined.
+- Mutant survivors at the partition (3 of 30): a pointer value reachable
+  only from a start without a sol word, which the specification leaves
+  undefined, and two SRAM read-enable changes whose port traces are
+  identical. At the top the survivors are the extra row read on one bank,
+  the scan-enable hold on one merge-table write enable and the partitions'
+  reset and start registers, which the top's run signal makes redundant.
+- The top's release run (`--release`) was not run: with the items above
+  open it fails by definition. The partition's release run passes.
