@@ -117,7 +117,7 @@ measures the gaps found the 6 in that database and none in the next.
      - SIGNOFF PASS, 27 passed
      - SIGNOFF PASS, 28 passed (``--release``)
    * - ``fenugreek_pcu``
-     - TOP_VERDICT
+     - SIGNOFF FAIL, 25 passed (hold at the pixel valid inputs and one clock pin failed; antennas and the pixel port buffers open)
      - not run
 
 .. figure:: fenugreek_pcu_release.png

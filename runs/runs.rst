@@ -226,3 +226,21 @@ partitions.
      - 0 (router)
      - 
      - `Outline and closure runs <outline_closure.rst>`_
+   * - ``pcu_chan``
+     - release build, recorded and release sign-off runs: SIGNOFF PASS
+     - +0.527 ns
+     - 0
+     - +0.033 ns (fast, shift)
+     - 0
+     - 0
+     - 247,546 um2
+     - `Outline and closure runs <outline_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - release build, recorded sign-off run: SIGNOFF FAIL, 25 passed
+     - +0.137 ns
+     - 0
+     - -0.045 ns (fast, pixel valid inputs)
+     - 0
+     - 0
+     - 495,823 um2
+     - `Outline and closure runs <outline_closure.rst>`_

@@ -15,11 +15,14 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-The block is **not signed off**. Release 1.0 is the commit that states it
-here, built by `make signoff` from a clean checkout of commit b5b4404 (its
-files are those of this commit but for the run records, the pending list
-and the documents). The die
-is 6,171.36 x 1,239.84 um (5:1, 52.9% at synthesis).
+The block is **not signed off**. This is release 1.0. Its build is a
+clean checkout of commit b5b4404, whose files are those of this commit
+apart from the run records, the pending list and the documents, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` (108 minutes on this
+machine). That build ended with exit status 1, since the top is not
+signed off and flat timing misses hold at the pixel valid inputs. The die
+is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.9% utilized at
+synthesis.
 
 The partition `pcu_chan` is **signed off**: its recorded run gives SIGNOFF
 PASS with 27 checks passed, and its release run
@@ -64,15 +67,15 @@ figures, and the results document gives every mode and corner.
 | port budgets and port skew (sign-off) | 0.5 ns | 0.437 ns (func, slow) | top |
 | throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 22 of 22 partition, 24 of 24 top | both |
-| hold buffers | under 10% of cell area | HOLD_BUF | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | IR_SHIFT | `make check-ir-shift` |
-| TopMetal2 | none drawn | TM2 | `make check-tm2` |
-| supply taps | five per rail on the centreline | TAPS | `make check-taps` |
-| scan shift through every chain | passes | SCAN_SIM | `make scan-sim` |
-| divider from every state | settles in 5 cycles | SCAN_RANDOM | `make scan-random` |
-| four-state after reset | no X at outputs and registers | FOURSTATE | `make fourstate` |
-| flat timing | slack 0 | FLAT | `make flat-timing` |
-| port-register skew across the levels | 500 ps (func) | PORT_SKEW | `make check-port-skew` |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 2.46% top | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.348% VDD, 0.261% VSS top | `make check-ir-shift` |
+| TopMetal2 | none drawn | none in either GDS | `make check-tm2` |
+| supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
+| scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
+| divider from every state | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles | `make scan-random` |
+| four-state after reset | no X at outputs and registers | passes | `make fourstate` |
+| flat timing | slack 0 | setup +0.092 ns (func, slow); hold -0.107 ns (func, slow) and -0.050 ns (func, fast) at the pixel valid inputs; shift and capture met | `make flat-timing`, `runs/flat_timing_release.txt` |
+| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.441 ns, func, slow) | `make check-port-skew` |
 | shift-group share | 25% per edge | at most 23.0% | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
@@ -127,7 +130,7 @@ the integration notes) into `build/handoff`, and `make results` writes the
 results document from the sign-off reports and the own checks.
 
 The project's own checks cover what the sign-off command does not measure:
-TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
+TopMetal2 shapes (the kit's none in either GDS.bR itself is in the DRC deck that the
 sign-off command runs), hold-buffer area, the supply taps of both levels,
 static IR in scan shift from a gate-level shift simulation, port-register
 skew across the levels, flat timing of both levels in sta, a scan shift
