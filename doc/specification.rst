@@ -423,9 +423,11 @@ At the starting utilization of 53% this is a core of 7.36 mm2, and on a
    * - die
      - 6,171.36 x 1,239.84 um (4.98:1, 7.652 mm2)
    * - core
-     - 6,131.04 x 1,202.04 um (318 rows), 52.9% at synthesis
+     - 6,131.04 x 1,217.16 um (322 rows), 52.3% at synthesis
    * - partition
-     - 1,200.48 x 1,081.08 um, against the core's north edge
+     - 1,200.48 x 1,081.08 um, 15.12 um under the core's north edge
+   * - north row above the partitions
+     - one row of 3.78 um, beyond the partitions' 10 um keep-out
    * - south band under the partitions
      - 120.96 um high
    * - channel between the partitions of a pair
@@ -437,8 +439,19 @@ The die width is the smallest in the 6,150 to 6,212 um range for which the
 partitions' TopMetal1 straps (one pair every 51.36 um) line up with one top
 grid in all four positions: the core width less one partition must be a
 whole number of strap pitches (96 here), as must the distance between the
-partitions of a pair (24). The height is the partition, the south band and
-the core margins.
+partitions of a pair (24). The height is the partition, the south band,
+the north row with the partitions' keep-out under it, and the core margins
+(18.90 um south, 3.78 um north).
+
+The north row holds a buffer for each of the 264 pixel ports, straight
+below its pin, which drives the partition's pixel pin 11.34 um below. The
+valid and start-of-line ports also feed the capture control in the centre
+region: that branch gets a buffer of its own in the row at the centre
+region's upper corner on its side, so that its wire runs along the row,
+where repair repeats it every 500 um, and then down inside the centre
+region. Without the row the pixel ports met the partitions' pins with no
+buffer between, and the valid and start-of-line nets ran 1.2 to 2.5 mm
+without a repeater.
 
 Partition
 ~~~~~~~~~
@@ -484,14 +497,16 @@ Metal3 and Metal5. Under ``u_chan1`` it carries both west channels' ports
 against about 440 horizontal tracks left in 120.96 um after the router's
 adjustment and the supply straps.
 
-The pipeline registers of ``u_chan1`` and ``u_chan2`` sit under their
-partition's inner corner, next to the centre region. Those of ``u_chan0``
-and ``u_chan3`` sit beside them, 300 to 550 um from the centre region
-(x = 1,903 to 2,153 um and 4,018 to 4,268 um). An outer channel's run then
-splits into a first half of 0.7 to 1.0 mm from the partition's corner and a
-second half of 1.2 to 1.5 mm on through the centre region's corner to the
-merge band (the combine register at about x = 3,086 um, y = 370 um), each
-within the plan's 1.5 mm and one cycle. No top cell can sit over a
+The plan put the pipeline registers of ``u_chan1`` and ``u_chan2`` under
+their partition's inner corner, and those of ``u_chan0`` and ``u_chan3``
+300 to 550 um from the centre region, so that neither half of an outer
+channel's run exceeds 1.5 mm. The placer does not keep cells in a region
+without a group, and the regions first written had none: in the release
+1.0 build none of ``u_pipe0``'s 251 cells lay inside its region, and
+placement without the regions is identical cell for cell. With groups the
+detailed placer could not legalize the band's repeaters (DPL-0036), so the
+flow writes no regions and the timing-driven placer places the registers;
+setup is met with the repeaters below. No top cell can sit over a
 partition, so every net that would join the south band outside the centre
 region to a cell above the band inside it is split by a buffer at the
 centre region's lower corner on its side. Every top net then lies in the

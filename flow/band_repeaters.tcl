@@ -105,39 +105,79 @@ proc band_junction {net loads x y index} {
     -buffer_name band_junction_$index -net_name band_junction_net_$index
 }
 
-# The pixel ports lie on the north edge above the partitions, and the valid
-# and start-of-line ports feed both a partition's pixel pin there and the
-# top's capture control in the centre region. Their wires run over or along
-# the partitions, where no buffer finds a row, so the port nets and the nets
-# to the pixel pins are kept out of every later repair.
-proc hold_pixel_nets {{hold 1}} {
-  set held 0
+# The pixel ports lie on the north edge above the partitions, with one row
+# between the partitions' keep-out and the edge. Each port gets a buffer in
+# that row straight below its pin, which drives the partition's pixel pin.
+# The valid and start-of-line ports also feed the top's capture control in
+# the centre region: that branch gets a buffer of its own in the row at the
+# centre region's upper corner on its side, so that its route runs along
+# the row, where repair repeats it, and then down inside the centre region.
+proc pixel_port_buffers {} {
   set block [ord::get_db_block]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[string match pix* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend nets [$bterm getNet]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pcu_chan"} {
+      lappend partitions [$inst getBBox]
     }
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pcu_chan"} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [string match pix_* [[$iterm getMTerm] getName]]} {
-        lappend nets [$iterm getNet]
+  if {[llength $partitions] != 4} {
+    error "pixel_port_buffers: [llength $partitions] partitions, expected 4"
+  }
+  set top [lindex [lsort -integer [lmap box $partitions {$box yMax}]] end]
+  set core [$block getCoreArea]
+  set row_height [ord::microns_to_dbu 3.78]
+  set row_y [expr {[$core yMax] - $row_height}]
+  if {$row_y < $top} {
+    error "pixel_port_buffers: no row above the partitions"
+  }
+  set xs [lsort -integer [lmap box $partitions {$box xMax}]]
+  set centre_low [lindex $xs 1]
+  set xs [lsort -integer [lmap box $partitions {$box xMin}]]
+  set centre_high [lindex $xs 2]
+  set corner(west) [expr {$centre_low + [ord::microns_to_dbu 12]}]
+  set corner(east) [expr {$centre_high - [ord::microns_to_dbu 20]}]
+  set y [ord::dbu_to_microns $row_y]
+
+  set ports 0
+  set branches 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^pix\d_} $name] || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    $net setDoNotTouch 0
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name pixel_port_$ports -net_name pixel_port_net_$ports
+    # the tool numbers the new cell's name and may leave the loads on the
+    # old net, so the buffer is found from the port
+    set inputs [[$bterm getNet] getITerms]
+    if {[llength $inputs] != 1} {
+      error "pixel_port_buffers: port $name reaches [llength $inputs] pins after buffering"
+    }
+    set driven [[[[lindex $inputs 0] getInst] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$driven getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "pcu_chan"} {
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
+    if {[llength $loads]} {
+      set side [expr {[$box xMin] < $centre_low ? "west" : "east"}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $corner($side)] $y] \
+        -buffer_name pixel_branch_$branches -net_name pixel_branch_net_$branches
+      incr branches
+    }
+    incr ports
   }
-  foreach net $nets {
-    if {[$net isDoNotTouch] == $hold} continue
-    $net setDoNotTouch $hold
-    incr held
-  }
-  puts "hold_pixel_nets: $held pixel nets [expr {$hold ? "kept out of" : "given back to"}] repair"
+  puts "pixel_port_buffers: $ports port buffers and $branches branch buffers in the north row"
 }
 
-# Antenna repair needs the pixel nets free, and puts some of its diodes
-# beside partition pins under the north edge, where no row is. Those diodes
-# are removed again, and their nets are left to the antenna check.
+# A diode that antenna repair puts over a partition could not be legalized
+# into a row there; any such diode is removed again, and its net is left to
+# the antenna check.
 proc remove_diodes_over_partitions {} {
   set block [ord::get_db_block]
   set boxes {}

@@ -153,13 +153,47 @@ puts "moved $rehung registers from trunk nets to leaf nets"
 # At the top 151 registers stayed on trunk nets near their drivers, a leaf
 # level ahead of the rest, up to 0.6 ns early within one tree. Each trunk
 # net's registers get leaf buffers of their own, eight at most, at their
-# centre.
+# centre. The groups are formed by distance: the register furthest west (then
+# south) that is left opens a group and takes its seven nearest. Groups of
+# eight in the net's own order spanned up to 1.1 mm in the release build,
+# and the far register's clock pin saw 154 ps of slew at typical.
+proc nearest_groups {iterms size} {
+  set left {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend left [list $x $y $iterm]
+  }
+  set groups {}
+  while {[llength $left]} {
+    set left [lsort -integer -index 1 $left]
+    set left [lsort -integer -index 0 $left]
+    lassign [lindex $left 0] seed_x seed_y
+    set ranked {}
+    foreach entry $left {
+      lassign $entry x y
+      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $entry]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set group {}
+    foreach item [lrange $ranked 0 [expr {$size - 1}]] {
+      lappend group [lindex $item 1 2]
+    }
+    lappend groups $group
+    set left [lmap item [lrange $ranked $size end] {lindex $item 1}]
+  }
+  return $groups
+}
 if {$top_level} {
   set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   foreach net [$block getNets] {
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)} [$driver getName]] || [string match clkbuf_leaf* [$driver getName]]} continue
+    if {$driver eq "" || [string match clkbuf_leaf* [$driver getName]]} continue
+    # the builder's own repeaters on long clock nets (wire*) count as trunk
+    # buffers too: 20 registers hung on them, one 1.3 mm from its driver
+    # (272 ps of clock-pin slew at typical)
+    if {![regexp {^(clkbuf|delaybuf)} [$driver getName]]
+        && !([string match wire* [$driver getName]] && [$net getSigType] eq "CLOCK")} continue
     set registers {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -167,8 +201,7 @@ if {$top_level} {
         lappend registers $iterm
       }
     }
-    for {set first 0} {$first < [llength $registers]} {incr first 8} {
-      set group [lrange $registers $first [expr {$first + 7}]]
+    foreach group [nearest_groups $registers 8] {
       set x 0
       set y 0
       foreach iterm $group {
@@ -440,6 +473,103 @@ foreach entry $sram_clocks {
 }
 if {[llength $sram_clocks]} {
   global_connect
+}
+
+# Sign-off holds the registers on port paths to within 0.5 ns of their
+# tree's mean arrival. At the top the builder's leaves spread by more than
+# that: with the north row, one scan chain's last register, which drives
+# scan_out in the functional mode's port budget, was clocked 0.56 ns before
+# the mean. A port register (one reached from an input port, or reaching an
+# output port, through buffers and inverters only) that arrives more than
+# 0.3 ns early gets a clock buffer of its own beside it, fed from the
+# buffer of its tree whose arrival, with the wire and the new buffer, comes
+# nearest to the mean.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set nets [list $net]
+    set depth 0
+    while {[llength $nets] && $depth < 12} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} continue
+          set forward [expr {[$bterm getIoType] eq "INPUT"}]
+          if {$forward == [$iterm isOutputSignal]} continue
+          if {[$master isSequential]} {
+            if {$forward ? [[$iterm getMTerm] getName] eq "D" : 1} {
+              dict set found [$inst getName] $inst
+            }
+          } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            set other [$inst findITerm [expr {$forward ? "X" : "A"}]]
+            if {$other eq "NULL"} { set other [$inst findITerm Y] }
+            if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+      incr depth
+    }
+  }
+  return [dict values $found]
+}
+if {$top_level} {
+  set early_ns 0.3
+  set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set rehung 0
+  set means {}
+  foreach inst [port_registers] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set root [tree_root [$clock getNet]]
+    if {$root eq "" || $root eq "NULL"} continue
+    if {![dict exists $means [$root getName]]} {
+      set arrivals [register_arrivals $root]
+      if {![llength $arrivals]} continue
+      dict set means [$root getName] [mean $arrivals]
+    }
+    set target [dict get $means [$root getName]]
+    set own [arrival "[$inst getName]/CLK"]
+    if {$own >= $target - $early_ns} continue
+    set buffers {}
+    set nets [list $root]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)} [$sink getName]]} {
+          lappend buffers $sink
+          lappend nets [[$sink findITerm X] getNet]
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    lassign [nearest_arrival $buffers $x $y $target] best error
+    if {$best eq ""} continue
+    set driver [odb::dbInst_create $block $port_buffer_master "port_clock_$rehung"]
+    set net [odb::dbNet_create $block "port_clock_net_$rehung"]
+    $net setSigType CLOCK
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$best findITerm X] getNet]
+    [$driver findITerm X] connect $net
+    $clock disconnect
+    $clock connect $net
+    puts [format "port register %s clocked at %.3f ns against a mean of %.3f: now from %s (estimate off by %.3f ns)" \
+      [$inst getName] $own $target [$best getName] $error]
+    incr rehung
+  }
+  if {$rehung} {
+    global_connect
+  }
+  puts "rehung $rehung early port registers"
 }
 
 # At the top a leaf buffer whose cluster's centre lay over an SRAM was

@@ -4,8 +4,8 @@ source $platform/setRC.tcl
 set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
-read_spef -corner slow $out/5_3_eco_input.spef
-read_spef -corner fast $out/5_3_eco_input.spef
+read_spef -corner slow $out/5_3_eco_input_slow.spef
+read_spef -corner fast $out/5_3_eco_input_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -34,13 +34,17 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $summary "before setup_wns_ns [format %.3f $setup]"
 puts $summary "before hold_wns_ns [format %.3f $hold]"
 
-# Sign-off's slow corner reads larger wire RC than this extraction: the
-# partition's SRAM data inputs met hold here and missed by 0.004 ns there,
-# and at the top the merge unit's paths read 0.55 ns worse there. The repair
-# keeps 0.1 ns on hold, and on setup 0.1 ns in a partition and 0.6 ns at the
-# top.
+# In a partition this session reads nominal parasitics, and sign-off's slow
+# corner larger ones: the partition's SRAM data inputs met hold here and
+# missed by 0.004 ns there. The repair keeps 0.1 ns on hold and on setup.
+# At the top it reads sign-off's scaled parasitics (see the extraction
+# script) and keeps 0.15 ns on setup. There setup is repaired by sizing and
+# pin swaps only: its buffer move stopped on a three-pin net in the merge
+# unit that the incremental global route had no tree for (RSZ-0074).
 set margin 0.1
-set setup_margin [expr {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]] ? 0.6 : 0.1}]
+set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
+set setup_margin [expr {$top_level ? 0.15 : 0.1}]
+set setup_moves [expr {$top_level ? "sizeup,swap" : "sizeup,swap,buffer"}]
 set before [pin_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,20 +52,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,buffer
+  repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
 }
 if {$hold < $margin} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 2
 }
 
-# At the top, two fixes that the functional repair cannot see. In the test
+# At the top, a fix that the functional repair cannot see. In the test
 # modes both sides of each configuration synchronizer run on clk_shift4, so
 # its first stage meets a same-edge hold check (-0.04 ns at the fast corner
 # in shift): each first stage gets a delay cell, which the 8 ns bound of the
-# functional crossing leaves room for. The pixel valid and start-of-line
-# nets are kept out of repair and ran 1.2 mm from a size-1 port buffer to
-# the partitions' north-edge pins (3.15 ns of slew at the slow corner): their
-# drivers are sized up.
+# functional crossing leaves room for.
 if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
   set block [ord::get_db_block]
   set delayed 0
@@ -75,23 +76,7 @@ if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
       -buffer_name "sync_hold_$delayed" -net_name "sync_hold_net_$delayed"
     incr delayed
   }
-  set strong [[ord::get_db] findMaster sg13g2_buf_8]
-  set sized 0
-  foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "pcu_chan"} continue
-    foreach name {pix_valid pix_sol} {
-      set net [[$partition findITerm $name] getNet]
-      foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]
-            && [[$driver getMaster] getName] ne "sg13g2_buf_8"} {
-          $driver swapMaster $strong
-          incr sized
-        }
-      }
-    }
-  }
-  puts "eco: $delayed synchronizer first stages delayed, $sized pixel port buffers sized up"
+  puts "eco: $delayed synchronizer first stages delayed"
 }
 
 # only new and resized cells move
@@ -131,6 +116,35 @@ if {$rerouted} {
   set source [open $reports/5_3_eco_drc.rpt]
   puts $summary "drc_markers [regexp -all -line {^violation type} [read $source]]"
   close $source
+}
+
+# Rerouted nets can break antenna ratios again, and the top's rounds are run
+# here rather than after its detailed route (see the route stage): each round
+# adds diodes and routes the touched nets again, up to five rounds.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 5} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $reports/5_3_eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+puts $summary "antenna_rounds $antenna_rounds"
+if {$antenna_rounds} {
+  set source [open $reports/5_3_eco_antenna_drc.rpt]
+  puts $summary "drc_markers_after_antenna_rounds [regexp -all -line {^violation type} [read $source]]"
+  close $source
+}
+
+# what the rounds leave: a diode beside each gate that still breaks the rule
+source $::env(FLOW_DIR)/gate_diodes.tcl
+set gate_rounds 0
+while {[check_antennas -report_file $reports/5_3_eco_gate_antennas.rpt] > 0 && $gate_rounds < 2} {
+  set added [gate_diodes $reports/5_3_eco_gate_antennas.rpt]
+  puts $summary "gate_diodes $added"
+  detailed_route -output_drc $reports/5_3_eco_gate_drc.rpt -droute_end_iter 64 -verbose 1
+  set source [open $reports/5_3_eco_gate_drc.rpt]
+  puts $summary "drc_markers_after_gate_diodes [regexp -all -line {^violation type} [read $source]]"
+  close $source
+  incr gate_rounds
 }
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 global_connect

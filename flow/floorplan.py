@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -12,6 +13,7 @@ TRACK_PITCH = 0.48
 ROW_TRACK_PITCH = 0.42
 PIN_PITCH = 4 * TRACK_PITCH
 MIN_ROW_UM = 60.0
+ROW_HEIGHT = 3.78
 
 
 def snap(value, pitch=TRACK_PITCH):
@@ -85,14 +87,6 @@ class Floorplan:
             position += step
         return position
 
-    def region(self, name, insts, box):
-        region = odb.dbRegion_create(self.block, name)
-        region.setRegionType("INCLUSIVE")
-        odb.dbBox_create(region, *[self.dbu_of(value) for value in box])
-        for inst in insts:
-            region.addInst(inst)
-        print(f"region {name} holds {len(insts)} cells in {box}")
-
 
 def pcu_chan(plan):
     core_x0 = plan.um(plan.core.xMin())
@@ -130,9 +124,12 @@ def fenugreek_pcu(plan):
     core_y1 = plan.um(plan.core.yMax())
     halo = float(os.environ["FLOW_MACRO_HALO"])
 
-    # partitions against the north edge, interface sides facing the centre; the
+    # Partitions under the north edge, interface sides facing the centre; the
     # pair spacing and the pairs' distance are whole multiples of the
-    # partitions' TopMetal1 pitch, so that one top grid meets all their pins
+    # partitions' TopMetal1 pitch, so that one top grid meets all their pins.
+    # Above them lie the rows of their keep-out and one row more, which holds
+    # a buffer for each pixel port and the repeaters of the pixel valid and
+    # start-of-line nets on their way to the centre region.
     chans = [plan.block.findInst(f"u_chan{index}") for index in range(4)]
     if None in chans:
         sys.exit("error: u_chan0 to u_chan3 not found")
@@ -140,11 +137,13 @@ def fenugreek_pcu(plan):
     height = plan.um(chans[0].getMaster().getHeight())
     pitch = float(os.environ["FLOW_STRAP_PITCH"])
     pair = 24 * pitch
+    north_band = (math.ceil(halo / ROW_HEIGHT) + 1) * ROW_HEIGHT
+    chan_y = core_y1 - north_band - height
     xs = [core_x0, core_x0 + pair, core_x1 - width - pair, core_x1 - width]
     for inst, x, orient in zip(chans, xs, ["R0", "R0", "MY", "MY"]):
-        plan.place(inst, x, core_y1 - height, orient)
+        plan.place(inst, x, chan_y, orient)
     centre = (xs[1] + width, xs[2])
-    south_band = core_y1 - height
+    south_band = chan_y
 
     # The centre region is narrower than two SRAMs side by side, so the four
     # stand in one column in pairs whose pin edges face each other across a
@@ -167,25 +166,6 @@ def fenugreek_pcu(plan):
         y += 2 * pair_height + band + 2 * halo
     if y - halo > core_y1:
         sys.exit(f"error: the SRAM column ends at {y - halo:.2f}, above the core's top edge {core_y1:.2f}")
-
-    # Bus pipeline registers of the inner channels under their partition's
-    # inner corner. Those of the outer channels sit next to them, in the
-    # 250 um of band that ends 300 um short of the centre region, so that
-    # neither half of an outer channel's run, from the partition's corner to
-    # the register and on through the centre region's corner to the merge
-    # band, exceeds 1.5 mm.
-    for index, inst in enumerate(chans):
-        cells = [cell for cell in plan.block.getInsts() if cell.getName().startswith(f"u_pipe{index}.")]
-        inner = xs[index] + width if index < 2 else xs[index]
-        if index == 1:
-            low, high = inner - 300.0, inner
-        elif index == 2:
-            low, high = inner, inner + 300.0
-        elif index == 0:
-            low, high = centre[0] - 550.0, centre[0] - 300.0
-        else:
-            low, high = centre[1] + 300.0, centre[1] + 550.0
-        plan.region(f"pipe{index}", cells, (low, core_y0, high, south_band - halo))
 
     # pixel ports straight above the partitions' pixel pins
     for name in plan.ports(r"pix\d_.*"):

@@ -45,7 +45,7 @@ top_RTL ?= $(call json_files,design.json)
 top_BLACKBOX := pcu_chan
 top_SDC := constraints/fenugreek_pcu.func.sdc
 top_DIE := 0 0 6171.36 1239.84
-top_CORE := 20.16 18.90 6151.20 1220.94
+top_CORE := 20.16 18.90 6151.20 1236.06
 top_HALO := 10
 top_MACRO_LEFS := $(chan_OUT)/pcu_chan.lef $(call sram_lef,$(SRAM_FIFO)) $(call sram_lef,$(SRAM_MERGE))
 top_MACRO_LIBS := $(chan_OUT)/pcu_chan_slow.lib $(call sram_lib,$(SRAM_FIFO),slow_1p08V_125C) $(call sram_lib,$(SRAM_MERGE),slow_1p08V_125C)
@@ -145,7 +145,7 @@ $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
 # ECO on the routed database: extraction in a session of its own, repair and
 # incremental routing in the next
 $(1)-eco: $($(1)_OUT)/5_3_eco.odb
-$($(1)_OUT)/5_3_eco.inputs: flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) \
+$($(1)_OUT)/5_3_eco.inputs: flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/gate_diodes.tcl flow/scan_enable.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) \
   $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/5_route.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_3_eco.odb: $($(1)_OUT)/5_3_eco.inputs

@@ -78,15 +78,16 @@ if {[llength $unconstrained]} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
 
-# The pixel ports run straight down to partition pins under the north edge,
-# where the top has no rows: a port or hold buffer on them lands far away
-# and its nets cross the partitions, which the top cannot route over. A port
-# net that reaches only partition pins is left as it is; the partition's own
-# input buffer stands behind the pin. Scan ports are rewired by stitching.
+# A port net that reaches only partition pins is left as it is here; the
+# partition's own input buffer stands behind the pin. At the top the pixel
+# ports are left out too: they get their buffers in the north row after
+# global placement. Scan ports are rewired by stitching.
+set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
 set feedthroughs 0
 foreach net [[ord::get_db_block] getNets] {
   if {![llength [$net getBTerms]] || ![llength [$net getITerms]]} continue
-  if {[string match scan_* [[lindex [$net getBTerms] 0] getName]]} continue
+  set port [[lindex [$net getBTerms] 0] getName]
+  if {[string match scan_* $port]} continue
   set through 1
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -94,19 +95,18 @@ foreach net [[ord::get_db_block] getNets] {
       set through 0
     }
   }
-  if {$through} {
+  if {$through || ($top_level && [regexp {^pix\d_} $port])} {
     $net setDoNotTouch 1
     incr feedthroughs
   }
 }
-puts "left $feedthroughs port nets that reach only partition pins unbuffered"
+puts "left $feedthroughs port nets out of port buffering"
 
 # a buffer at every other switching port
 buffer_ports -inputs -outputs
 
 # buffer_ports skips inputs under case analysis; at the top test_mode reaches
 # the whole die and clk_test the shift clock divider
-set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
 if {$top_level} {
   foreach port {test_mode clk_test} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -119,13 +119,13 @@ global_placement -density $::env(FLOW_DENSITY) -timing_driven -routability_drive
 estimate_parasitics -placement
 report_worst_slack -max > $::env(FLOW_OUT)/3_place_repair.rpt
 
-# At the top long wires are split by length, once each lies in the south
-# band or in the centre region. test_mode is freed for repair, which leaves
-# a net under case analysis alone, and held again after it.
+# At the top long wires are split by length, once each lies in the north
+# row, the south band or the centre region. test_mode is freed for repair,
+# which leaves a net under case analysis alone, and held again after it.
 if {$top_level} {
   source $::env(FLOW_DIR)/band_repeaters.tcl
+  pixel_port_buffers
   band_junctions
-  hold_pixel_nets
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 500
   set_case_analysis 0 [get_ports test_mode]

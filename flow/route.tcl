@@ -23,7 +23,6 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    # the pixel ports' short stubs from the north edge are left untouched
     if {[$net isDoNotTouch]} continue
     if {[$iterm isInputSignal]} {
       set sites [list [$iterm getBBox]]
@@ -166,15 +165,18 @@ if {$overflow} {
 # output registers' long nets (423 fF extracted against 300 fF with a 10%
 # margin here), so long wires are split as well. At the top the nets that
 # stitching added are first split at the centre region's corners, as in
-# placement, and test_mode is freed for the repair.
+# placement, and test_mode and the scan inputs are freed for the repair,
+# which leaves a net under case analysis alone: scan_in[6] and scan_in[7]
+# run 5 mm from the west edge to u_chan3 (3.39 ns of slew at sign-off's
+# slow corner when left alone).
 estimate_parasitics -global_routing
 if {[llength $partitions]} {
   source $::env(FLOW_DIR)/band_repeaters.tcl
   band_junctions
-  hold_pixel_nets
-  unset_case_analysis [get_ports test_mode]
+  set held_ports [get_ports {test_mode scan_in[*]}]
+  unset_case_analysis $held_ports
   repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 $held_ports
 } else {
   repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
 }
@@ -197,10 +199,8 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # the top repairs with 50%.
 set antenna_margin [expr {[llength $partitions] ? 50 : 20}]
 if {[llength $partitions]} {
-  hold_pixel_nets 0
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
   remove_diodes_over_partitions
-  hold_pixel_nets 1
 } else {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 }
@@ -213,9 +213,9 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-# The pixel nets at the top reach the partitions untouched, so their hold
-# misses cannot be repaired here and are left out of the check below; they
-# are reported with the rest.
+# Nets kept out of repair (none at present) cannot be mended here, so their
+# hold misses are left out of the check below; they are reported with the
+# rest.
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -268,11 +268,13 @@ write_db $out/5_2_route.odb
 # into a new session gave the detailed router over 100,000 false shorts and
 # min-area faults on its kept wires, and repair on extracted parasitics after
 # detailed routing stops on the estimator's state (EST-0104).
-# The top runs no rounds. Its round's route did not converge twice, with
-# jumpers and diodes (154 faults after 21 iterations, 83 of them Metal4
-# shorts) and with diodes only (223 after 6, 142 Metal4 shorts), so the top
-# keeps its clean detailed route and the nets over the antenna ratio stay
-# open.
+# The top runs no rounds here: with them, the ECO's setup repair stopped on
+# nets whose new diodes the incremental global route did not cover
+# (RSZ-0074), so the top's rounds follow the ECO instead. The top's first
+# rounds, in the first outline, did not converge on Metal4 shorts over the
+# SRAMs, where the global router then saw false capacity; the region
+# adjustment above has since taken it out, and here three rounds took the
+# top from 73 nets to 1 with no routing faults.
 set max_rounds [expr {[llength $partitions] ? 0 : 3}]
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < $max_rounds} {
