@@ -59,15 +59,18 @@ if {$hold < $margin} {
 }
 
 # At the top, a fix that the functional repair cannot see. In the test
-# modes both sides of each configuration synchronizer run on clk_shift4, so
-# its first stage meets a same-edge hold check (-0.04 ns at the fast corner
-# in shift): each first stage gets a delay cell, which the 8 ns bound of the
-# functional crossing leaves room for.
+# modes both sides of the configuration crossing run on the shift clocks of
+# the ring and of group 4, whose trees end up to 0.35 ns apart at the fast
+# corner, so the crossing's registers meet same-edge hold checks: each
+# synchronizer's first stage missed by 0.04 ns in shift, and the held word
+# into the pixel side's configuration registers by 0.034 ns (20 of 97 bits,
+# in a trial). Each of those registers gets a delay cell at its D input,
+# which the 8 ns bound of the functional crossing leaves room for.
 if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
   set block [ord::get_db_block]
   set delayed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^u_config_cdc\.u_sync_[a-z_]+\.stage1} [$inst getName]]} continue
+    if {![regexp {^u_config_cdc\.(u_sync_[a-z_]+\.stage1|pixel_config\\?\[)} [$inst getName]]} continue
     set pin [get_pins -quiet "[$inst getName]/D"]
     if {![llength $pin]} continue
     lassign [$inst getLocation] x y
@@ -76,7 +79,7 @@ if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
       -buffer_name "sync_hold_$delayed" -net_name "sync_hold_net_$delayed"
     incr delayed
   }
-  puts "eco: $delayed synchronizer first stages delayed"
+  puts "eco: $delayed registers of the configuration crossing delayed"
 }
 
 # only new and resized cells move
