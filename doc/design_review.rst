@@ -336,8 +336,14 @@ tracks) and the south band (about 330 nets against about 440 tracks).
        region's corner, the second half of channel 3's run to the combine
        register was about 1.66 mm, over the plan's 1.5 mm.
      - minor
-     - The outer channels' registers sit 300 to 550 um from the centre
-       region, so that both halves are 1.5 mm or less.
+     - Regions 300 to 550 um from the centre region were written for the
+       outer channels' registers, but the placer held no cell to them
+       (none of ``u_pipe0``'s 251 cells lay inside in the release 1.0
+       build), and placement without them is identical. With the cells in
+       groups, detailed placement could not legalize the band's repeaters
+       (DPL-0036). The flow writes no regions: the timing-driven placer
+       places the registers, and setup closes with the band junctions and
+       repeaters every 500 um.
      - top setup at sign-off
    * - F7
      - The specification did not account for 40 um of the centre
@@ -352,3 +358,14 @@ tracks) and the south band (about 330 nets against about 440 tracks).
      - minor
      - Corrected in the specification.
      - specification
+   * - F9
+     - Found by the sign-off of release 1.0, not in the review: with the
+       partitions against the core's north edge no top cell could stand
+       between a pixel port and its partition pin, so 256 ports had no
+       buffer, and the valid and start-of-line nets ran 1.2 to 2.5 mm
+       unrepeated.
+     - serious
+     - The core ends one row above the partitions' keep-out (die
+       unchanged); each pixel port has a buffer in that row, and the
+       valid and start-of-line branches run along it with repeaters.
+     - electrical at sign-off

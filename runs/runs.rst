@@ -244,3 +244,39 @@ partitions.
      - 0
      - 495,823 um2
      - `Outline and closure runs <outline_closure.rst>`_
+   * - ``fenugreek_pcu``
+     - trial 1: north row and pixel port buffers, detailed route, ECO and sign-off run: 26 passed
+     - -0.033 ns
+     - -0.033 ns
+     - +0.005 ns
+     - 0
+     - 0
+     - 507,900 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - trial 2: ECO on sign-off's scaled parasitics, sign-off of slack, clocks, electrical, antenna
+     - +0.088 ns
+     - 0
+     - +0.005 ns
+     - 0
+     - 0
+     - 
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - trial 3: leaf groups with the builder's repeaters, same four checks
+     - +0.102 ns
+     - 0
+     - -0.034 ns (fast, shift, configuration crossing)
+     - 0
+     - 0
+     - 
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - trial 4: port-register clocks and configuration delay cells (six threads), same four checks: all pass
+     - +0.141 ns
+     - 0
+     - +0.061 ns
+     - 0
+     - 0
+     - 
+     - `Top open items after release 1.0 <top_open_items.rst>`_

@@ -1,0 +1,125 @@
+Top open items after release 1.0
+=================================
+
+Trials on the top after the release 1.0 build (commit b5b4404), each on
+the release 1.0 partition views (byte for byte the same: a partition rerun
+with this record's flow files gave the same routed database, LEF and
+Liberty views). Each trial is a ``make top-final`` run in a development
+build with the partition's stages held, followed by the sign-off command on
+the top (``signoff run signoff/fenugreek_pcu.toml``, whole or with
+``--only``). Figures are from the command unless a flow report is named.
+
+Release 1.0 left the top with four items: hold at the pixel valid inputs
+(-0.045 ns, fast), one clock pin's slew (154.4 ps against 150 ps), 54 nets
+over the antenna ratio, and the electrical items (256 unbuffered pixel
+ports; ``scan_in[6]`` and ``scan_in[7]`` at 3.39 ns of slew).
+
+Trial 1: north row, pixel port buffers, scan inputs freed
+---------------------------------------------------------
+
+Changes, at their causes:
+
+- Port buffers. The partitions stood against the core's north edge, so no
+  top cell could sit between a pixel port and its partition pin. The core
+  now ends one row (3.78 um) above the partitions' 10 um keep-out; the die
+  is unchanged (6,171.36 x 1,239.84 um), and the north core margin is
+  3.78 um. Each of the 264 pixel ports gets a size-2 buffer in that row
+  under its pin, and the valid and start-of-line branches to the capture
+  control a size-4 buffer at the centre region's upper corner, so that
+  their 1.2 to 2.5 mm runs lie in the row and repair repeats them. The
+  pixel nets are no longer kept out of repair.
+- Scan inputs. Repair leaves a net under case analysis alone, and the
+  functional constraints hold ``scan_in`` at 0; global-route repair now
+  frees them, as it does ``test_mode``.
+- Pixel valid hold. The ECO's size-8 drivers on the pixel valid and
+  start-of-line nets, which caused the hold miss, are gone.
+- Clock leaves. The trunk registers' leaf buffers took eight registers in
+  the net's own order, one group spanning 1.1 mm; groups are now formed by
+  distance.
+- Antennas. Three antenna rounds after the top's detailed route.
+
+Results:
+
+- Placement check: the row holds 264 port buffers and 8 branch buffers; the
+  grid reaches it (720 VDD and 595 VSS vias in the row).
+- Global route: setup -0.366 ns (release 1.0: +0.009 ns), no overflow.
+- Antenna rounds after the detailed route: 73 nets, then 5, 3 and 1, with no
+  routing faults.
+- ECO: the setup repair stopped with RSZ-0074 (no global-route tree for a
+  three-pin net in the merge unit) in its buffer move. The ECO now repairs
+  setup at the top by sizing and pin swaps only, and the antenna rounds
+  moved behind the ECO (their diodes are on nets that the ECO's incremental
+  global route then lacks). Rerun from the detailed route: setup +0.614 ns
+  in the ECO's own timing.
+- Sign-off (26 passed): electrical passes (every port buffered, no slew
+  miss); DRC, LVS, IR, routing and goals pass. Open: setup -0.033 ns (func,
+  slow, ``u_merge.record_peak[14]`` to ``u_merge.queue_entry[1][2]``), one
+  antenna net (``u_pipe3.chan_row_data[46]``, ratio 243 against 200), clock
+  slew 272.4 ps on 8 pins (``u_cut.row_hold[28]``) and port skew 0.561 ns
+  (``u_cut.fifo_data[30]``). Hold passes in every mode.
+
+Causes found in trial 1
+-----------------------
+
+- Setup gap: sign-off times the slow corner with 1.12 times the extraction
+  rules' capacitance and the fast corner with 0.88 times, and the ECO read
+  nominal parasitics. An STA session on the trial's routed database read
+  the merge path at +0.50 ns on nominal parasitics and -0.03 ns with
+  ``adjust_rc`` at 1.12 (sign-off: -0.033 ns). The ECO at the top now reads
+  parasitics scaled as sign-off's, and keeps 0.15 ns of setup.
+- Clock slew: the tree builder's own repeaters on long clock nets
+  (``wire*``, from ``-repair_clock_nets``) drove 20 registers that the leaf
+  grouping skipped, one 1.3 mm from its driver.
+- Port skew: the last register of one scan chain (``u_cut.fifo_data[30]``),
+  which drives ``scan_out`` under the functional mode's output budget, sat
+  on a leaf 0.56 ns ahead of the tree's mean.
+- Antenna net: a hold buffer's input 115 um along Metal3 from a partition
+  pin; five rounds of repair put diodes 20 um away that the router joined
+  over Metal4, beyond the part of the net that breaks the rule.
+- Pipeline regions: the placer held no cell to the outer pipeline regions
+  (none of ``u_pipe0``'s 251 cells lay inside its region in the release 1.0
+  build). Placement without the regions was identical instance for
+  instance (25,247 instances). A trial with the regions' cells in groups,
+  which the placers do honour, stopped in detailed placement (DPL-0036,
+  repeaters of the band that could not be legalized). The regions are no
+  longer written.
+
+Trial 2: scaled parasitics in the ECO
+-------------------------------------
+
+The ECO rerun on trial 1's detailed route with the scaled parasitics: setup
+-0.175 ns before repair, +0.146 ns after it (sizing only), hold +0.078 ns.
+Sign-off (``--only slack,clocks,electrical,antenna``): slack passes in every
+mode and corner (setup +0.088 ns, hold +0.005 ns); electrical passes; the
+antenna net and the clock items remain as in trial 1.
+
+A stand-alone run of the gate-diode step on trial 2's routed database (a
+diode in the row beside each gate that still breaks the rule, the net
+routed again from an incremental global route) took the antenna nets from
+1 to 0 with no routing faults. The ECO now runs it after its antenna rounds.
+
+Trial 3: leaf groups with the builder's repeaters
+-------------------------------------------------
+
+Trial 1's flow with the scaled ECO and the leaf grouping that also takes
+the registers on ``wire*`` clock nets (six threads). Sign-off (``--only``):
+clock-pin slew passes at every pin; antennas and electrical pass; setup
++0.102 ns. Open: port skew 0.577 ns at ``u_cut.fifo_data[30]``, and hold
+in shift and capture at fast, -0.034 ns from ``u_config_cdc.config_held``
+to ``u_config_cdc.pixel_config`` (20 of 97 bits: the ring's and group 4's
+shift trees end up to 0.35 ns apart there, and the data path is one gate).
+
+- The clock-tree stage now hangs each port register that arrives more than
+  0.3 ns before its tree's mean on a buffer of its own, fed from the tree's
+  buffer that brings it nearest the mean. A run of the clock-tree stage
+  alone on trial 3's scan database found one such register,
+  ``u_cut.fifo_data[30]`` (0.51 ns early in the stage's own timing), and
+  moved it.
+- The ECO now puts a delay cell at the D input of each pixel-side
+  configuration register, as it does at the synchronizers' first stages.
+
+These two changes ran together in trial 4 (six threads; the release build
+runs at eight): the sign-off command passed slack (setup +0.141 ns, hold
++0.061 ns), clocks, electrical and antenna. Its ECO delayed 101 registers
+of the configuration crossing; its antenna rounds went from 48 nets to 1,
+and the gate-diode step took the last one.

@@ -130,7 +130,7 @@ the integration notes) into `build/handoff`, and `make results` writes the
 results document from the sign-off reports and the own checks.
 
 The project's own checks cover what the sign-off command does not measure:
-TopMetal2 shapes (the kit's none in either GDS.bR itself is in the DRC deck that the
+TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
 sign-off command runs), hold-buffer area, the supply taps of both levels,
 static IR in scan shift from a gate-level shift simulation, port-register
 skew across the levels, flat timing of both levels in sta, a scan shift
