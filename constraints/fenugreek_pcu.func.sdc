@@ -7,6 +7,17 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix clk_ring}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan enable pins follow the top's scan enable register, not the port,
+# and a case value stops at a register. Proof that its output is 0 in
+# functional mode: the register's only input is the port (pcu_clock_ctrl:
+# scan_enable_reg <= scan_en, no reset, no enable), the port is held at 0
+# above, and its clock, group 4's, runs clk_pix here, so the output is 0
+# from the first clk_pix edge on. It is held as in shift; otherwise its
+# fan-out to the partitions' SRAM enables is timed as a functional path
+# (flat timing of the release 1.1 build: -0.175 ns). The flow frees it with
+# the port, so that the enable tree is still buffered and repaired.
+set_case_analysis 0 [get_pins {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+
 # clk_test runs only in the test modes and the chains are idle, so the tester
 # holds both low and the divider on clk_test stays cleared
 set_case_analysis 0 [get_ports clk_test]

@@ -9,6 +9,10 @@ set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FL
 # The constraints hold scan_en low in functional mode. The flow frees it, so
 # that the enable tree is buffered and hold repair covers the chain links.
 unset_case_analysis [get_ports scan_en]
+# The functional constraints hold the scan enable register's output at 0
+# too; the flow frees it with the port.
+set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 
 # scan enable trees, chain links and port buffers from stitching
 estimate_parasitics -placement
@@ -608,6 +612,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+# The functional constraints hold the scan enable register's output at 0
+# too; the flow frees it with the port.
+set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 source $::env(FLOW_DIR)/scan_enable.tcl
 estimate_parasitics -placement
 report_worst_slack -max > $::env(FLOW_OUT)/4_cts_repair.rpt

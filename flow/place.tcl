@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(FLOW_OUT)/2_2_pdn.odb
 set out $::env(FLOW_OUT)
 tee -file $out/3_place_sdc.log [list read_sdc $::env(FLOW_SDC)]
+# The functional constraints hold the scan enable register's output at 0
+# as they hold the port; placement times its fan-out as before, with only
+# the port held.
+set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 source $platform/setRC.tcl
 
 proc open_supply_pins {} {

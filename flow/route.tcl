@@ -4,6 +4,10 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+# The functional constraints hold the scan enable register's output at 0
+# too; the flow frees it with the port.
+set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 source $::env(FLOW_DIR)/scan_enable.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -89,12 +89,6 @@ from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_con
 reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "static"
-from = ["u_clock_ctrl.scan_enable"]
-modes = ["func"]
-reason = "the scan enable register drives the scan enable pins of both domains; in functional mode it holds the low value of scan_en, which changes only in the test modes, where every flop runs on the shift clocks"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.config_held"]
 to = ["u_config_cdc.pixel_config"]
