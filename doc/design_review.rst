@@ -287,7 +287,8 @@ tracks) and the south band (about 330 nets against about 440 tracks).
      - The partition's TopMetal1 straps are 15 um wide (the partition
        routes no signal on TopMetal1) with via stacks of three columns to
        the rails, and the SRAM strips' Metal5 straps are carried on into
-       the logic column. The release build reads 0.516% and 0.542%.
+       the logic column. The release 1.0 and 1.1 builds read 0.516% and
+       0.542%.
      - sign-off IR check of ``pcu_chan``
    * - F2
      - The top's grid joins the TopMetal1 drawn over a partition only at
@@ -298,9 +299,9 @@ tracks) and the south band (about 330 nets against about 440 tracks).
      - The top's IR figure is measured by the sign-off command with the
        chip's five taps per rail on the top's TopMetal1 over the
        partitions; the top's band straps are extended into every
-       partition strap they meet. The release build reads 0.764% and
-       0.687% against 1.0%, with the partitions' power from their Liberty
-       views.
+       partition strap they meet. The release 1.1 build reads 0.771% and
+       0.702% against 1.0% (release 1.0: 0.764% and 0.687%), with the
+       partitions' power from their Liberty views.
      - sign-off IR check of ``fenugreek_pcu``, own shift IR check
    * - F3
      - A 5 um strap fits two TopVia2 cuts across, so a tap carrying

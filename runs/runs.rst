@@ -280,3 +280,21 @@ partitions.
      - 0
      - 
      - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``pcu_chan``
+     - release 1.1 build, recorded and release sign-off runs: SIGNOFF PASS
+     - +0.527 ns
+     - 0
+     - +0.033 ns (fast, shift)
+     - 0
+     - 0
+     - 247,546 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.1 build, recorded sign-off run: SIGNOFF PASS, 29 passed; flat timing and shift IR missed
+     - +0.141 ns
+     - 0
+     - +0.061 ns (fast, capture)
+     - 0
+     - 0
+     - 508,897 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_

@@ -123,3 +123,52 @@ runs at eight): the sign-off command passed slack (setup +0.141 ns, hold
 +0.061 ns), clocks, electrical and antenna. Its ECO delayed 101 registers
 of the configuration crossing; its antenna rounds went from 48 nets to 1,
 and the gate-diode step took the last one.
+
+Release 1.1 build
+-----------------
+
+A clean checkout of commit 3a59649 (the changes above), built by
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 148 minutes, with other
+runs beside it. Exit status 1.
+
+- ``pcu_chan``: recorded run SIGNOFF PASS, 27 passed; release run
+  (``--release``) SIGNOFF PASS, 28 passed. The partition's final DEF,
+  netlist, scan chains, LEF and Liberty views are byte for byte those of
+  release 1.0 (the GDS files differ; they were not compared further).
+- ``fenugreek_pcu``: recorded run SIGNOFF PASS, 29 passed. Setup +0.141 ns
+  (func, slow), +1.433 ns (shift and capture, slow); hold +0.061 ns
+  (capture, fast), +0.074 ns (func, fast); clock-pin slew 104.9 ps; port
+  skew 0.377 ns; IR drop 0.771% (VDD) and 0.702% (VSS); no antenna net; DRC
+  and LVS clean. The ECO delayed 101 registers of the configuration
+  crossing and hung one early port register; its antenna rounds and the
+  gate-diode step left no net over the ratio.
+- Own checks: scan shift (88,354 bits), divider starts (three seeds, 32 of
+  32 states), four-state, TopMetal2, taps, hold buffers (1.06% and 3.01%),
+  partition shift IR and port skew pass. Two fail:
+
+  - flat timing, func, slow: -0.175 ns from ``u_clock_ctrl.scan_enable`` to
+    a partition's SRAM enable (``u_chan3``, bank 2, ``A_MEN``). The top's
+    sign-off met the same path by +0.161 ns on the partition's view. The
+    register's only input is the ``scan_en`` port, which the functional
+    constraints hold at 0, so its output is constant in functional mode;
+    the constraints held only the port. The partition's slow view is also
+    optimistic on this arc: with the view written on parasitics scaled as
+    sign-off's (1.12 times the capacitance) its setup arc rose from
+    2.359 ns to 2.454 ns, about a third of the gap to flat timing.
+  - top shift IR: 1.716% on VDD at 1.25 times against 1.25% (see the
+    pending list): two size-16 clock buffers of the clk_pix delay chain on
+    one rail segment at the centre region's west edge.
+
+Commit 7c51368 holds the scan enable register's output at 0 in the
+functional constraints, as the shift constraints hold it at 1, and the flow
+frees it with the port in every stage, so that the stages time and repair
+as before. It drops the functional static crossing entry for the register,
+which the case value replaces (the crossings check failed on it with the
+case value). On the release 1.1 layout with these constraints:
+
+- the top's recorded sign-off run (``--out`` of its own) gives the figures
+  in the README;
+- flat timing passes in every mode and corner (func, slow: setup
+  +0.141 ns, hold +0.219 ns; capture, fast: hold +0.060 ns);
+- the port-skew check passes in every mode and corner (worst 0.490 ns,
+  func, slow).

@@ -15,71 +15,86 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-The block is **not signed off**. This is release 1.0. Its build is a
-clean checkout of commit b5b4404, whose files are those of this commit
-apart from the run records, the pending list and the documents, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` (108 minutes on this
-machine). That build ended with exit status 1, since the top is not
-signed off and flat timing misses hold at the pixel valid inputs. The die
-is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.9% utilized at
-synthesis.
+Release 1.1. Both levels give **SIGNOFF PASS** in the sign-off command;
+one own check, the top's static IR drop in scan shift, misses its share,
+so the block is not yet complete against every check.
 
-The partition `pcu_chan` is **signed off**: its recorded run gives SIGNOFF
-PASS with 27 checks passed, and its release run
-(`signoff run signoff/pcu_chan.toml --release`) SIGNOFF PASS with 28,
+The release 1.1 build is a clean checkout of commit 3a59649, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` (148 minutes on this
+machine, with other runs beside it). It ended with exit status 1: both
+levels SIGNOFF PASS, and two own checks failed, flat timing (func, slow,
+-0.175 ns) and the top's shift IR (1.716% against 1.25%). Commit 7c51368
+then corrected the functional constraints (see below); the files of this
+commit are those of 7c51368 apart from the run records, the pending list
+and the documents. The die is 6,171.36 x 1,239.84 um (4.98:1,
+7.651 mm2), 52.3% of the core utilized at synthesis.
+
+The partition `pcu_chan` is **signed off**: in the release 1.1 build its
+recorded run gives SIGNOFF PASS with 27 checks passed, and its release
+run (`signoff run signoff/pcu_chan.toml --release`) SIGNOFF PASS with 28,
 the own bench meeting the release bars (lines 99.1%, branches 99.0%,
 mutants 90% and 100%). It meets setup by 0.527 ns and hold by 0.033 ns
 at every corner and mode, IR drop of 0.516% (VDD) and 0.542% (VSS)
 against 0.6% at the full-load workload's 43.0 mW, and is clean in DRC,
-LVS and antennas.
+LVS and antennas. Its final DEF, netlist and views are byte for byte
+those of release 1.0.
 
-The top `fenugreek_pcu` is **not signed off**. Its recorded run gives
-SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, equivalence and
-the RTL comparison, gate-level simulation, IR drop (0.764% and 0.687%
-against 1.0%), the outline goals, setup in every mode (+0.137 ns) and
-hold in shift and capture. It fails on hold at the pixel valid inputs of
-the capture control (-0.045 ns, fast) and on one clock pin's slew
-(154.4 ps against 150), and stays open on 54 nets over the antenna ratio
-and on the pixel ports, which meet the partitions' pins with no buffer.
-Each is described below and in `signoff/pending`.
+The top `fenugreek_pcu` gives **SIGNOFF PASS** with 29 checks passed in
+the release 1.1 build's recorded run (commit 3a59649): DRC, LVS,
+antennas, electrical, clocks, IR drop (0.771% and 0.702% against 1.0%),
+setup (+0.141 ns func, +1.433 ns shift and capture) and hold (+0.061 ns)
+in every mode and corner, equivalence, gate-level simulation and the
+outline goals. With commit 7c51368's functional constraints, a recorded
+run of the sign-off command on the same layout
+(`signoff run signoff/fenugreek_pcu.toml --record --out ...`) gives the
+figures in the table below, and flat timing passes in every mode and
+corner. The flow frees the changed pin in every stage, so a build of
+7c51368 makes the same layout; a clean build of it was started and
+reached the points named under *Open items*. The top's shift IR check
+fails (described below and in `signoff/pending`).
 
 ## Targets and results
 
-Figures are from the release build (commit b5b4404), by the sign-off
+Figures are from the release 1.1 build (commit 3a59649): the sign-off
 command's recorded runs (`signoff run signoff/NAME.toml --record`) and the
-own checks that `make signoff` runs; `runs/signoff.csv` holds the recorded
-figures, and the results document gives every mode and corner.
+own checks that `make signoff` runs. Rows marked 7c51368 come from runs on
+the release 1.1 layout with commit 7c51368's constraints, after the build:
+the top's recorded sign-off run, flat timing and the port-skew check.
+`runs/signoff.csv` holds the recorded figures, and the results document
+gives every mode and corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.9% at synthesis | top, goals |
+| outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.3% of the core at synthesis | top, goals |
 | `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns (capture, slow); +0.630 ns (func, slow) | partition |
 | hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.116 ns (func, fast) | partition |
 | IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
 | bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 11 of 11 runs, 99.1% / 99.0%, 90% and 100% | partition, `--release` |
-| setup, top | slack 0 at 8.695 ns | +0.137 ns (func, slow); +0.202 ns (shift and capture, slow) | top |
-| hold, top | slack 0 | -0.045 ns (func, fast, pixel valid inputs); +0.065 ns (shift and capture, fast) | top |
-| IR drop, top, functional | 1.0% | 0.764% VDD, 0.687% VSS (partitions by their Liberty power, an estimate) | top |
-| DRC, LVS, top | clean | clean | top |
-| antennas, top | clean | 54 nets | top |
-| clock-pin slew, top | 150 ps at typical | 154.4 ps on one pin | top |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.437 ns (func, slow) | top |
+| setup, top | slack 0 at 8.695 ns | +0.141 ns (func, slow); +1.433 ns (shift and capture, slow) | top, 7c51368 |
+| hold, top | slack 0 | +0.061 ns (capture, fast); +0.074 ns (func, fast) | top, 7c51368 |
+| IR drop, top, functional | 1.0% | 0.771% VDD, 0.702% VSS (partitions by their Liberty power, an estimate) | top |
+| DRC, LVS, antennas, top | clean | clean (0 nets over the antenna ratio) | top |
+| electrical, top | every switching port buffered; Liberty limits | 264 pixel ports buffered in the north row; no slew, capacitance or fanout miss | top |
+| clock-pin slew, top | 150 ps at typical | 104.9 ps worst | top |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.377 ns (func, slow) | top |
 | throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 22 of 22 partition, 24 of 24 top | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 2.46% top | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.348% VDD, 0.261% VSS top | `make check-ir-shift` |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.01% top | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; **1.716% VDD**, 0.296% VSS top (miss) | `make check-ir-shift` |
 | TopMetal2 | none drawn | none in either GDS | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
 | scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
 | divider from every state | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles | `make scan-random` |
 | four-state after reset | no X at outputs and registers | passes | `make fourstate` |
-| flat timing | slack 0 | setup +0.092 ns (func, slow); hold -0.107 ns (func, slow) and -0.050 ns (func, fast) at the pixel valid inputs; shift and capture met | `make flat-timing`, `runs/flat_timing_release.txt` |
-| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.441 ns, func, slow) | `make check-port-skew` |
+| flat timing | slack 0 | 7c51368: setup +0.141 ns (func, slow), hold +0.060 ns (capture, fast), every mode met; 3a59649: setup -0.175 ns (func, slow, scan enable register to a partition's SRAM enable) | `make flat-timing`, `runs/flat_timing_release.txt` |
+| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.490 ns, func, slow) | `make check-port-skew`, 7c51368 |
 | shift-group share | 25% per edge | at most 23.0% | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
-`signoff run signoff/fenugreek_pcu.toml --record` of the release build.
+`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.1 build;
+"top, 7c51368" is the recorded top run on the same layout with commit
+7c51368's constraints.
 
 ## Layout of the repository
 
@@ -141,36 +156,37 @@ limit, so no own clock-slew check applies.
 ## Open items and known weaknesses
 
 Every item below is in `signoff/pending` with its figure and cause, or is
-named here as a miss of the release build.
+named here as a miss or a weakness.
 
-- Top antennas: 54 nets over the antenna ratio on Metal3 (ratios up to
-  270 against 200) after detailed routing. A 50% margin in the repair
-  before detailed routing left about as many as 30% did, so the nets are
-  broken by the detailed router's detours; the top runs no antenna rounds
-  after detailed routing, since their re-route did not converge in the
-  first outline.
-- Top port buffers: the 256 pixel ports meet the partitions' pins under
-  the north edge with no buffer between, since the top has no rows there.
-  Each pin has the partition's own input buffer behind it, which the top's
-  check does not see.
-- Top hold at the pixel valid inputs of the capture control: -0.045 ns at
-  the fast corner (pix1_valid to u_capture_ctrl.valid_port[1], 4
-  endpoints). The ECO sized the pixel valid and start-of-line port buffers
-  to size 8, on a slew miss that was in fact on the scan inputs of
-  u_chan3, and those nets are kept out of hold repair. Not on the pending
-  list of the release build; the sizing is to be taken out.
-- Top slew on the scan inputs of u_chan3 (3.39 ns at slow against 2.51 ns):
-  the 5 mm nets from the west-edge `scan_in[6]` and `scan_in[7]` buffers
-  to u_chan3 are held at 0 by the functional constraints' case analysis,
-  which repair leaves alone. Freeing them for repair, as test_mode is, is
-  the fix; not in the release build.
-- Top clock-pin slew: 154.4 ps at typical against 150 ps on one pin
-  (u_pipe0.merge_flag_amp[4]); the leaf was not examined.
+- Top static IR in scan shift (own check): 1.716% on VDD at 1.25 times
+  against the top's share of 1.25% (16.47 mV at 1.0 times; release 1.0
+  read 0.348%). One Metal1 rail segment at the centre region's west edge
+  (y = 483.84 um, x = 2,465 to 2,490 um) carries two size-16 clock
+  buffers of the clk_pix delay chain up to 25 um west of the nearest VDD
+  strap, and drops 12 mV more than the rails beside it. The fix (a strap
+  or a second via column at the region's edge, or keeping the chain's
+  buffers off one rail segment) has not been run.
+- The release 1.1 build is of commit 3a59649. The functional constraints
+  of 7c51368 (the scan enable register's output held at 0, as in shift)
+  were judged on that build's layout, not by a clean build of 7c51368: a
+  recorded top sign-off run, flat timing and the port-skew check. The
+  flow frees the pin in every stage, so the layout is the same by
+  construction; a clean build of 7c51368 was started and had not reached
+  the top's layout when this release landed.
+- The partitions' timing views are written on nominal parasitics, while
+  sign-off times the slow corner with 1.12 times the capacitance. Against
+  flat timing, the slow view's scan_en setup arc was about 0.3 ns short;
+  a view written on scaled parasitics raised the arc by 0.095 ns (a trial,
+  not in this release). Flat timing, which covers the gap, meets every
+  mode and corner (setup +0.141 ns or more, hold +0.060 ns or more).
+- The outer channels' bus pipeline registers are placed by the
+  timing-driven placer, not held to the plan's regions (see the
+  specification); setup is met.
 - Mutant survivors at the partition (3 of 30): a pointer value reachable
   only from a start without a sol word, which the specification leaves
   undefined, and two SRAM read-enable changes whose port traces are
   identical. At the top the survivors are the extra row read on one bank,
   the scan-enable hold on one merge-table write enable and the partitions'
   reset and start registers, which the top's run signal makes redundant.
-- The top's release run (`--release`) was not run: with the items above
-  open it fails by definition. The partition's release run passes.
+- The top's release run (`--release`) was not run in this release; the
+  partition's release run passes.
