@@ -166,8 +166,10 @@ as before. It drops the functional static crossing entry for the register,
 which the case value replaces (the crossings check failed on it with the
 case value). On the release 1.1 layout with these constraints:
 
-- the top's recorded sign-off run (``--out`` of its own) gives the figures
-  in the README;
+- the top's recorded sign-off run (``--out`` of its own): SIGNOFF PASS, 29
+  passed, setup +0.141 ns (func, slow), hold +0.061 ns (capture, fast),
+  27,335 timed endpoints (30,817 before: the scan enable register's
+  fan-out is no longer timed in functional mode);
 - flat timing passes in every mode and corner (func, slow: setup
   +0.141 ns, hold +0.219 ns; capture, fast: hold +0.060 ns);
 - the port-skew check passes in every mode and corner (worst 0.490 ns,
