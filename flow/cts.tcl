@@ -234,6 +234,8 @@ if {$top_level} {
 # arrivals on the built tree, before legalisation
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
+if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 estimate_parasitics -placement
 
 proc arrival {pin} {
