@@ -174,3 +174,14 @@ case value). On the release 1.1 layout with these constraints:
   +0.141 ns, hold +0.219 ns; capture, fast: hold +0.060 ns);
 - the port-skew check passes in every mode and corner (worst 0.490 ns,
   func, slow).
+
+A clean build of 7c51368 was started after it. Its synthesis, floorplan,
+grid, placement and scan databases were byte for byte those of release
+1.1; its clock-tree database differed in one clock buffer's orientation
+(``clkbuf_1_1_3_u_clock_ctrl.u_mux_group3.clk_out_regs``, MY against R0;
+instances, locations and connections were otherwise the same), since the
+clock-tree stage read the constraints a second time without freeing the
+pin. Commit bb308f9 frees it there too. Its clock-tree stage, run alone on
+that build's scan database, wrote a database byte for byte release 1.1's.
+The build was stopped there; the routing, ECO and final stages of bb308f9
+were not run.

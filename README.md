@@ -24,9 +24,10 @@ The release 1.1 build is a clean checkout of commit 3a59649, built by
 machine, with other runs beside it). It ended with exit status 1: both
 levels SIGNOFF PASS, and two own checks failed, flat timing (func, slow,
 -0.175 ns) and the top's shift IR (1.716% against 1.25%). Commit 7c51368
-then corrected the functional constraints (see below); the files of this
-commit are those of 7c51368 apart from the run records, the pending list
-and the documents. The die is 6,171.36 x 1,239.84 um (4.98:1,
+then corrected the functional constraints (see below), and bb308f9 freed
+the changed pin in one more place of the flow; the files of this commit
+are those of bb308f9 apart from the run records, the pending list and the
+documents. The die is 6,171.36 x 1,239.84 um (4.98:1,
 7.651 mm2), 52.3% of the core utilized at synthesis.
 
 The partition `pcu_chan` is **signed off**: in the release 1.1 build its
@@ -48,10 +49,10 @@ outline goals. With commit 7c51368's functional constraints, a recorded
 run of the sign-off command on the same layout
 (`signoff run signoff/fenugreek_pcu.toml --record --out ...`) gives the
 figures in the table below, and flat timing passes in every mode and
-corner. The flow frees the changed pin in every stage, so a build of
-7c51368 makes the same layout; a clean build of it was started and
-reached the points named under *Open items*. The top's shift IR check
-fails (described below and in `signoff/pending`).
+corner. The flow frees the changed pin after every read of the
+constraints, so that it builds the same layout (see *Open items* for what
+was compared). The top's shift IR check fails (described below and in
+`signoff/pending`).
 
 ## Targets and results
 
@@ -168,11 +169,16 @@ named here as a miss or a weakness.
   buffers off one rail segment) has not been run.
 - The release 1.1 build is of commit 3a59649. The functional constraints
   of 7c51368 (the scan enable register's output held at 0, as in shift)
-  were judged on that build's layout, not by a clean build of 7c51368: a
-  recorded top sign-off run, flat timing and the port-skew check. The
-  flow frees the pin in every stage, so the layout is the same by
-  construction; a clean build of 7c51368 was started and had not reached
-  the top's layout when this release landed.
+  were judged on that build's layout, not by a clean build: a recorded
+  top sign-off run, flat timing and the port-skew check. A clean build of
+  7c51368 gave synthesis, floorplan, grid, placement and scan databases
+  byte for byte those of release 1.1, but its clock-tree stage mirrored
+  one clock buffer, since that stage read the constraints once more
+  without freeing the pin. Commit bb308f9 frees it there too; its
+  clock-tree stage, run on the same scan database, wrote a database byte
+  for byte release 1.1's. The routing, ECO and final stages of this
+  commit were not rerun; each frees the pin after reading the
+  constraints.
 - The partitions' timing views are written on nominal parasitics, while
   sign-off times the slow corner with 1.12 times the capacitance. Against
   flat timing, the slow view's scan_en setup arc was about 0.3 ns short;
