@@ -47,9 +47,9 @@ setup (+0.141 ns func, +1.433 ns shift and capture) and hold (+0.061 ns)
 in every mode and corner, equivalence, gate-level simulation and the
 outline goals. With commit 7c51368's functional constraints, a recorded
 run of the sign-off command on the same layout
-(`signoff run signoff/fenugreek_pcu.toml --record --out ...`) gives the
-figures in the table below, and flat timing passes in every mode and
-corner. The flow frees the changed pin after every read of the
+(`signoff run signoff/fenugreek_pcu.toml --record --out ...`) gives
+SIGNOFF PASS with 29 passed and the figures in the table below, and flat
+timing passes in every mode and corner. The flow frees the changed pin after every read of the
 constraints, so that it builds the same layout (see *Open items* for what
 was compared). The top's shift IR check fails (described below and in
 `signoff/pending`).
