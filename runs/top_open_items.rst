@@ -173,7 +173,10 @@ case value). On the release 1.1 layout with these constraints:
 - flat timing passes in every mode and corner (func, slow: setup
   +0.141 ns, hold +0.219 ns; capture, fast: hold +0.060 ns);
 - the port-skew check passes in every mode and corner (worst 0.490 ns,
-  func, slow).
+  func, slow);
+- the top's release run (``--release``, after the recorded run): SIGNOFF
+  PASS, 30 passed, with the release bars (bench 17 of 17, lines 99.4%,
+  branches 99.2%, mutants 86.7% and 90%) and the recorded figures matched.
 
 A clean build of 7c51368 was started after it. Its synthesis, floorplan,
 grid, placement and scan databases were byte for byte those of release

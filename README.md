@@ -72,6 +72,7 @@ gives every mode and corner.
 | IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
 | bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 11 of 11 runs, 99.1% / 99.0%, 90% and 100% | partition, `--release` |
+| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 17 of 17 runs, 99.4% / 99.2%, 86.7% and 90% | top, `--release`, 7c51368 |
 | setup, top | slack 0 at 8.695 ns | +0.141 ns (func, slow); +1.433 ns (shift and capture, slow) | top, 7c51368 |
 | hold, top | slack 0 | +0.061 ns (capture, fast); +0.074 ns (func, fast) | top, 7c51368 |
 | IR drop, top, functional | 1.0% | 0.771% VDD, 0.702% VSS (partitions by their Liberty power, an estimate) | top |
@@ -194,5 +195,8 @@ named here as a miss or a weakness.
   identical. At the top the survivors are the extra row read on one bank,
   the scan-enable hold on one merge-table write enable and the partitions'
   reset and start registers, which the top's run signal makes redundant.
-- The top's release run (`--release`) was not run in this release; the
-  partition's release run passes.
+- The top's release run (`signoff run signoff/fenugreek_pcu.toml
+  --release`) was run on the release 1.1 layout with 7c51368's
+  constraints, not in the build itself: SIGNOFF PASS with 30 passed (bench
+  17 of 17, lines 99.4%, branches 99.2%, mutants 86.7% and 90%, recorded
+  figures matched).
