@@ -298,3 +298,12 @@ partitions.
      - 0
      - 508,897 um2
      - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.1 layout with the corrected functional constraints: recorded run SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; flat timing met
+     - +0.141 ns
+     - 0
+     - +0.061 ns (fast, capture)
+     - 0
+     - 0
+     - 508,897 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_
