@@ -71,6 +71,20 @@ set is_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pcu_chan"} { set is_top 1 }
 }
+
+# Rows that end at a macro's halo or at the core's edge further than half a
+# strap gap from a strap of a net get a strap of that net near their end
+# (see edge_straps.tcl). At the top these are the centre region's edges
+# beside the partitions and the memories, and the south band's and the
+# north row's ends. The partition keeps its grid: its one such run, VDD rows
+# 26.6 um from their first strap at x 797.28, has no room for a strap within
+# reach beside the other net's 15 um strap, and the partition's IR passes in
+# the functional and the shift runs.
+if {$is_top} {
+  source $::env(FLOW_DIR)/edge_straps.tcl
+  puts "pdn: [edge_straps $block $strap_width [expr {$::env(FLOW_STRAP_PITCH) - $strap_width}]] TopMetal1 straps at row ends"
+}
+
 set bridge_reach [ord::microns_to_dbu 60.0]
 set space [ord::microns_to_dbu 0.5]
 set step [ord::microns_to_dbu 0.1]
