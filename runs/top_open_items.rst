@@ -188,3 +188,41 @@ pin. Commit bb308f9 frees it there too. Its clock-tree stage, run alone on
 that build's scan database, wrote a database byte for byte release 1.1's.
 The build was stopped there; the routing, ECO and final stages of bb308f9
 were not run.
+
+Top shift IR: straps at the row ends
+------------------------------------
+
+The release 1.1 build's own shift IR check read 16.47 mV on VDD (1.716% at
+1.25 times, against the top's share of 1.25%). The worst nodes lay on one
+Metal1 rail at the centre region's west edge, which also carries two
+size-16 buffers of the clk_pix delay chain. The cause is in the grid: the
+centre region's rows begin 29.2 um west of its first VDD strap (and end
+29.2 um east of its last one), so their rails are fed from one side only,
+while a rail between two straps of its net has no point further than
+23.2 um (half the gap between them) from a feed. The same holds, by
+smaller margins, where rows end at the centre memories and at both ends of
+the south band and the north row (VSS, 32.8 um).
+
+Commit 9a53195 adds ``flow/edge_straps.tcl``: after pdngen, each run of
+rows that end at one x gets a 5 um TopMetal1 strap of each net whose
+nearest strap over those rows is further than 23.2 um from the end, as
+close to the end as the other straps allow (2.5 um apart), with the grid's
+own via stack at each of the net's rails under it. At the top it draws ten
+straps (the 2_2_pdn log): VDD at the centre region's two edges (147 via
+stacks each) and beside the four memory edges, VSS at the south band's and
+the north row's two ends. The partition keeps its grid: its one such run
+(VDD, 26.6 um) has no room for a strap within reach beside the other
+net's 15 um strap, and its IR passes.
+
+- Trial on the release 1.1 layout: the ten straps and their via stacks
+  added to its final database, and the own check run with the release
+  1.1 build's shift activity and partition shift power: VDD 2.25 mV
+  (0.235% at 1.25 times), VSS 2.84 mV (0.296%). The straps were not
+  routed around in this trial.
+- Development build of 9a53195 (the partition's stages held at the
+  release 1.1 build's, which this commit does not change): placement and
+  clock-tree reports equal to release 1.1's; detailed route with no
+  violation; the ECO's antenna rounds left no net over the ratio. Own
+  shift IR check (``make check-ir-shift``, new shift simulation of this
+  netlist): the top passes with VDD 2.22 mV (0.232% at 1.25 times) and
+  VSS 2.83 mV (0.295%), the partition with 0.181% and 0.199%.
