@@ -545,6 +545,20 @@ TopMetal1 strap on its way, whose via stacks to the rails sit on Metal5 in
 every row, so it jogs just beyond the strip's edge to the nearest height
 that clears them by 0.5 um.
 
+A rail between two straps of its net is fed from both sides and has no
+point further than 23.2 um (half the gap between the top's straps) from a
+feed; a rail that ends at a macro's keep-out is fed from one side. The
+top's centre region begins 29.2 um west of its first VDD strap and ends
+29.2 um east of its last, and in scan shift two size-16 clock buffers at
+its west edge dropped 12 mV more than the rails beside them (1.716% at 1.25
+times against 1.25%). Wherever a run of rows ends further than 23.2 um
+from a strap of a net, the top therefore draws a 5 um TopMetal1 strap of
+that net as close to the end as the other straps allow, with the grid's
+via stack at each rail: VDD at the centre region's edges and beside the
+centre SRAMs, VSS at both ends of the south band and the north row, ten
+straps in all. The partition's one such run (VDD, 26.6 um) has no room for
+a strap beside the other net's 15 um strap and keeps its grid.
+
 The requirement of 2% static drop per rail at 1.25 times the workload's
 power is shared between the levels, since their drops add: 0.6% for the
 partition and 1.0% for the top at the workload's own power (0.75% and
