@@ -517,13 +517,14 @@ Power
 -----
 
 Partitions route Metal1 to Metal5 and build their grid on Metal5 and
-TopMetal1. The TopMetal1 straps (5 um wide, one pair every 51.36 um) run the
-full height and are the partition's supply pins. Metal5 straps cross the
+TopMetal1. The TopMetal1 straps (15 um wide, one pair every 51.36 um) run
+the full height and are the partition's supply pins. Metal5 straps cross the
 SRAMs' Metal4 supply pins (2.2 um every 15 um), and outside the SRAMs Metal5
 straps of 2 um, one pair every 30.24 um, join the TopMetal1 straps
 east-west. Each joining strap lies midway between two rails, so that it
 clears the rails' via stacks, and it connects to TopMetal1 only. The top
-builds the same grid up to TopMetal1, with its joining straps outside the
+builds the same grid up to TopMetal1, with 5 um straps, which leave room
+for its signals on TopMetal1, and its joining straps outside the
 partitions and SRAMs, and uses no TopMetal2, which is the chip's. The chip
 feeds five taps per rail from its TopMetal2 along the long centreline
 (y = 619.92 um, 480.06 um in a partition's own coordinates): one on the
