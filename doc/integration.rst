@@ -95,8 +95,9 @@ TopMetal2, which is left wholly to the chip.
 The chip must not route on Metal1 to TopMetal1 inside the block's outline.
 Over the block the chip can use TopMetal2, subject to the chip's own rule
 for it: lines wider than 5 um that run side by side for over 50 um must be
-5 um apart. The block's TopMetal1 straps (5 um wide, one pair every 51.36 um)
-run the full height of each partition and are its supply pins.
+5 um apart. The block's TopMetal1 straps (one pair every 51.36 um, 15 um
+wide over the partitions and 5 um elsewhere) run the full height of each
+partition and are its supply pins.
 
 Supply
 ------
