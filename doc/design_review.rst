@@ -287,7 +287,7 @@ tracks) and the south band (about 330 nets against about 440 tracks).
      - The partition's TopMetal1 straps are 15 um wide (the partition
        routes no signal on TopMetal1) with via stacks of three columns to
        the rails, and the SRAM strips' Metal5 straps are carried on into
-       the logic column. The release 1.0 and 1.1 builds read 0.516% and
+       the logic column. The release 1.0 to 1.2 builds read 0.516% and
        0.542%.
      - sign-off IR check of ``pcu_chan``
    * - F2
@@ -299,9 +299,13 @@ tracks) and the south band (about 330 nets against about 440 tracks).
      - The top's IR figure is measured by the sign-off command with the
        chip's five taps per rail on the top's TopMetal1 over the
        partitions; the top's band straps are extended into every
-       partition strap they meet. The release 1.1 build reads 0.771% and
-       0.702% against 1.0% (release 1.0: 0.764% and 0.687%), with the
-       partitions' power from their Liberty views.
+       partition strap they meet. The release 1.2 build reads 0.656% and
+       0.705% against 1.0% (release 1.1: 0.771% and 0.702%), with the
+       partitions' power from their Liberty views. In scan shift the
+       release 1.1 build read 1.716% at 1.25 times against 1.25%: the
+       centre region's rows were fed from one side for 29.2 um. The top
+       now draws a strap near every row end further than 23.2 um from a
+       strap of its net, and the release 1.2 build reads 0.232%.
      - sign-off IR check of ``fenugreek_pcu``, own shift IR check
    * - F3
      - A 5 um strap fits two TopVia2 cuts across, so a tap carrying

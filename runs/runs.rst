@@ -307,3 +307,30 @@ partitions.
      - 0
      - 508,897 um2
      - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - development build of 9a53195 (straps at the row ends), sign-off run: SIGNOFF PASS, 31 passed; own shift IR 0.232%
+     - +0.080 ns
+     - 0
+     - +0.055 ns (fast, capture)
+     - 0
+     - 0
+     - 509,830 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``pcu_chan``
+     - release 1.2 build, recorded and release sign-off runs: SIGNOFF PASS (27 and 28 passed)
+     - +0.527 ns
+     - 0
+     - +0.033 ns (fast, shift)
+     - 0
+     - 0
+     - 247,546 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.2 build, recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed); every own check passed
+     - +0.080 ns
+     - 0
+     - +0.055 ns (fast, capture)
+     - 0
+     - 0
+     - 509,830 um2
+     - `Top open items after release 1.0 <top_open_items.rst>`_

@@ -226,3 +226,38 @@ net's 15 um strap, and its IR passes.
   shift IR check (``make check-ir-shift``, new shift simulation of this
   netlist): the top passes with VDD 2.22 mV (0.232% at 1.25 times) and
   VSS 2.83 mV (0.295%), the partition with 0.181% and 0.199%.
+
+Release 1.2 build
+-----------------
+
+A clean checkout of commit 9a53195, built by ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in 136 minutes, with other runs beside it. Exit
+status 0: both levels SIGNOFF PASS and every own check passed. The
+partition's final database, DEF, netlist, scan chains, LEF and Liberty
+views are byte for byte those of release 1.1; the top's final database,
+DEF and netlist are byte for byte those of the development build above.
+
+- ``pcu_chan``: recorded run SIGNOFF PASS, 27 passed; release run
+  (``--release``, after the build) SIGNOFF PASS, 28 passed (bench 11 of
+  11, lines 99.1%, branches 99.0%, mutants 90% and 100%).
+- ``fenugreek_pcu``: recorded run SIGNOFF PASS, 29 passed; release run
+  SIGNOFF PASS, 30 passed (bench 17 of 17, lines 99.4%, branches 99.2%,
+  mutants 86.7% and 90%, recorded figures matched). Setup +0.080 ns
+  (func, slow, ``u_merge.record_peak[14]`` to ``u_merge.queue_entry[1][47]``),
+  +1.407 ns (shift and capture, slow); hold +0.055 ns (capture, fast, the
+  ``scan_en`` port to the scan enable register), +0.074 ns (func and
+  shift, fast); clock-pin slew 91.8 ps; port skew 0.385 ns; IR drop
+  0.656% (VDD) and 0.705% (VSS); no antenna net; DRC and LVS clean; cell
+  area 509,830 um2.
+- Own checks, all passed: scan shift (88,354 bits), divider starts (three
+  seeds, 32 of 32 states, at most 4 cycles), flat timing in every mode and
+  corner (func, slow: setup +0.080 ns; capture, fast: hold +0.054 ns),
+  four-state, TopMetal2, taps, hold buffers (1.06% and 3.21%), shift IR
+  (partition 0.181% and 0.199%, top 0.232% and 0.295% at 1.25 times) and
+  port skew (worst 0.482 ns, func, slow, against 0.5 ns).
+
+Against release 1.1, setup at the top fell from +0.141 ns to +0.080 ns on
+a path inside the merge unit; placement and the clock tree are unchanged
+(their reports are equal), so the difference is in the routes that the
+new via stacks moved. The functional IR drop fell from 0.771% to 0.656% on
+VDD.

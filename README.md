@@ -15,88 +15,76 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-Release 1.1. Both levels give **SIGNOFF PASS** in the sign-off command;
-one own check, the top's static IR drop in scan shift, misses its share,
-so the block is not yet complete against every check.
+Release 1.2. Both levels give **SIGNOFF PASS** in the sign-off command,
+and every own check passes.
 
-The release 1.1 build is a clean checkout of commit 3a59649, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` (148 minutes on this
-machine, with other runs beside it). It ended with exit status 1: both
-levels SIGNOFF PASS, and two own checks failed, flat timing (func, slow,
--0.175 ns) and the top's shift IR (1.716% against 1.25%). Commit 7c51368
-then corrected the functional constraints (see below), and bb308f9 freed
-the changed pin in one more place of the flow; the files of this commit
-are those of bb308f9 apart from the run records, the pending list and the
-documents. The die is 6,171.36 x 1,239.84 um (4.98:1,
-7.651 mm2), 52.3% of the core utilized at synthesis.
+The release 1.2 build is a clean checkout of commit 9a53195, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in 136 minutes on this
+machine, with other runs beside it. It ended with exit status 0: both levels SIGNOFF PASS and
+every own check passed. After it, `signoff run signoff/NAME.toml
+--release` gave SIGNOFF PASS at both levels. The files of this commit are
+those of 9a53195 apart from the run records, the pending list and the
+documents. The die is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of
+the core utilized at synthesis.
 
-The partition `pcu_chan` is **signed off**: in the release 1.1 build its
+The partition `pcu_chan` is **signed off**: in the release 1.2 build its
 recorded run gives SIGNOFF PASS with 27 checks passed, and its release
-run (`signoff run signoff/pcu_chan.toml --release`) SIGNOFF PASS with 28,
-the own bench meeting the release bars (lines 99.1%, branches 99.0%,
-mutants 90% and 100%). It meets setup by 0.527 ns and hold by 0.033 ns
-at every corner and mode, IR drop of 0.516% (VDD) and 0.542% (VSS)
-against 0.6% at the full-load workload's 43.0 mW, and is clean in DRC,
-LVS and antennas. Its final DEF, netlist and views are byte for byte
-those of release 1.0.
+run SIGNOFF PASS with 28, the own bench meeting the release bars (lines
+99.1%, branches 99.0%, mutants 90% and 100%). It meets setup by 0.527 ns
+and hold by 0.033 ns at every corner and mode, IR drop of 0.516% (VDD)
+and 0.542% (VSS) against 0.6% at the full-load workload's 43.0 mW, and is
+clean in DRC, LVS and antennas. Its final database, netlist and views are
+byte for byte those of releases 1.0 and 1.1.
 
-The top `fenugreek_pcu` gives **SIGNOFF PASS** with 29 checks passed in
-the release 1.1 build's recorded run (commit 3a59649): DRC, LVS,
-antennas, electrical, clocks, IR drop (0.771% and 0.702% against 1.0%),
-setup (+0.141 ns func, +1.433 ns shift and capture) and hold (+0.061 ns)
-in every mode and corner, equivalence, gate-level simulation and the
-outline goals. With commit 7c51368's functional constraints, a recorded
-run of the sign-off command on the same layout
-(`signoff run signoff/fenugreek_pcu.toml --record --out ...`) gives
-SIGNOFF PASS with 29 passed and the figures in the table below, and flat
-timing passes in every mode and corner. The flow frees the changed pin after every read of the
-constraints, so that it builds the same layout (see *Open items* for what
-was compared). The top's shift IR check fails (described below and in
-`signoff/pending`).
+The top `fenugreek_pcu` is **signed off**: in the release 1.2 build its
+recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
+SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
+(0.656% and 0.705% against 1.0%), setup (+0.080 ns func, +1.407 ns shift
+and capture) and hold (+0.055 ns) in every mode and corner, equivalence,
+gate-level simulation and the outline goals. Its own checks pass too,
+among them flat timing of both levels and the static IR drop in scan
+shift (0.232% against 1.25% at 1.25 times; 1.716% in release 1.1), which
+the straps at the row ends of commit 9a53195 closed.
 
 ## Targets and results
 
-Figures are from the release 1.1 build (commit 3a59649): the sign-off
-command's recorded runs (`signoff run signoff/NAME.toml --record`) and the
-own checks that `make signoff` runs. Rows marked 7c51368 come from runs on
-the release 1.1 layout with commit 7c51368's constraints, after the build:
-the top's recorded sign-off run, flat timing and the port-skew check.
-`runs/signoff.csv` holds the recorded figures, and the results document
-gives every mode and corner.
+Figures are from the release 1.2 build (commit 9a53195): the sign-off
+command's recorded runs (`signoff run signoff/NAME.toml --record`), its
+release runs (`--release`, after the build) and the own checks that
+`make signoff` runs. `runs/signoff.csv` holds the recorded figures, and
+the results document gives every mode and corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.3% of the core at synthesis | top, goals |
 | `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns (capture, slow); +0.630 ns (func, slow) | partition |
-| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.116 ns (func, fast) | partition |
+| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.132 ns (func, fast) | partition |
 | IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
 | bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 11 of 11 runs, 99.1% / 99.0%, 90% and 100% | partition, `--release` |
-| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 17 of 17 runs, 99.4% / 99.2%, 86.7% and 90% | top, `--release`, 7c51368 |
-| setup, top | slack 0 at 8.695 ns | +0.141 ns (func, slow); +1.433 ns (shift and capture, slow) | top, 7c51368 |
-| hold, top | slack 0 | +0.061 ns (capture, fast); +0.074 ns (func, fast) | top, 7c51368 |
-| IR drop, top, functional | 1.0% | 0.771% VDD, 0.702% VSS (partitions by their Liberty power, an estimate) | top |
+| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 17 of 17 runs, 99.4% / 99.2%, 86.7% and 90% | top, `--release` |
+| setup, top | slack 0 at 8.695 ns | +0.080 ns (func, slow); +1.407 ns (shift and capture, slow) | top |
+| hold, top | slack 0 | +0.055 ns (capture, fast); +0.074 ns (func and shift, fast) | top |
+| IR drop, top, functional | 1.0% | 0.656% VDD, 0.705% VSS (partitions by their Liberty power, an estimate) | top |
 | DRC, LVS, antennas, top | clean | clean (0 nets over the antenna ratio) | top |
 | electrical, top | every switching port buffered; Liberty limits | 264 pixel ports buffered in the north row; no slew, capacitance or fanout miss | top |
-| clock-pin slew, top | 150 ps at typical | 104.9 ps worst | top |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.377 ns (func, slow) | top |
+| clock-pin slew, top | 150 ps at typical | 91.8 ps worst | top |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.385 ns (func, slow) | top |
 | throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 22 of 22 partition, 24 of 24 top | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.01% top | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; **1.716% VDD**, 0.296% VSS top (miss) | `make check-ir-shift` |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.21% top | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.232% VDD, 0.295% VSS top (release 1.1: 1.716% VDD) | `make check-ir-shift` |
 | TopMetal2 | none drawn | none in either GDS | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
 | scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
 | divider from every state | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles | `make scan-random` |
 | four-state after reset | no X at outputs and registers | passes | `make fourstate` |
-| flat timing | slack 0 | 7c51368: setup +0.141 ns (func, slow), hold +0.060 ns (capture, fast), every mode met; 3a59649: setup -0.175 ns (func, slow, scan enable register to a partition's SRAM enable) | `make flat-timing`, `runs/flat_timing_release.txt` |
-| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.490 ns, func, slow) | `make check-port-skew`, 7c51368 |
+| flat timing | slack 0 | every mode and corner met: setup +0.080 ns (func, slow), hold +0.054 ns (capture, fast) | `make flat-timing`, `runs/flat_timing_release.txt` |
+| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.482 ns, func, slow) | `make check-port-skew` |
 | shift-group share | 25% per edge | at most 23.0% | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
-`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.1 build;
-"top, 7c51368" is the recorded top run on the same layout with commit
-7c51368's constraints.
+`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.2 build.
 
 ## Layout of the repository
 
@@ -157,46 +145,36 @@ limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-Every item below is in `signoff/pending` with its figure and cause, or is
-named here as a miss or a weakness.
+`signoff/pending` holds no row: in the release 1.2 build nothing that the
+sign-off command or an own check judges fails. The items below are
+weaknesses, named so that they are not mistaken for margins.
 
-- Top static IR in scan shift (own check): 1.716% on VDD at 1.25 times
-  against the top's share of 1.25% (16.47 mV at 1.0 times; release 1.0
-  read 0.348%). One Metal1 rail segment at the centre region's west edge
-  (y = 483.84 um, x = 2,465 to 2,490 um) carries two size-16 clock
-  buffers of the clk_pix delay chain up to 25 um west of the nearest VDD
-  strap, and drops 12 mV more than the rails beside it. The fix (a strap
-  or a second via column at the region's edge, or keeping the chain's
-  buffers off one rail segment) has not been run.
-- The release 1.1 build is of commit 3a59649. The functional constraints
-  of 7c51368 (the scan enable register's output held at 0, as in shift)
-  were judged on that build's layout, not by a clean build: a recorded
-  top sign-off run, flat timing and the port-skew check. A clean build of
-  7c51368 gave synthesis, floorplan, grid, placement and scan databases
-  byte for byte those of release 1.1, but its clock-tree stage mirrored
-  one clock buffer, since that stage read the constraints once more
-  without freeing the pin. Commit bb308f9 frees it there too; its
-  clock-tree stage, run on the same scan database, wrote a database byte
-  for byte release 1.1's. The routing, ECO and final stages of this
-  commit were not rerun; each frees the pin after reading the
-  constraints.
+- Top setup margin. The top meets setup by +0.080 ns (func, slow, inside
+  the merge unit) in the sign-off command and in flat timing; the ECO
+  repairs towards 0.15 ns and stops there with sizing alone. Release 1.1
+  read +0.141 ns on a layout without the straps at the row ends, whose
+  via stacks moved some routes.
 - The partitions' timing views are written on nominal parasitics, while
   sign-off times the slow corner with 1.12 times the capacitance. Against
   flat timing, the slow view's scan_en setup arc was about 0.3 ns short;
   a view written on scaled parasitics raised the arc by 0.095 ns (a trial,
   not in this release). Flat timing, which covers the gap, meets every
-  mode and corner (setup +0.141 ns or more, hold +0.060 ns or more).
+  mode and corner (setup +0.080 ns or more, hold +0.054 ns or more).
+- The partition keeps one run of VDD rails fed from one side for 26.6 um
+  (beside its SRAMs), beyond the 23.2 um to which the top's straps at the
+  row ends now hold every rail of the top; a strap there has no room
+  beside the other net's 15 um strap. Its IR passes in both modes (0.516%
+  functional, 0.181% in shift at 1.25 times).
 - The outer channels' bus pipeline registers are placed by the
   timing-driven placer, not held to the plan's regions (see the
   specification); setup is met.
 - Mutant survivors at the partition (3 of 30): a pointer value reachable
   only from a start without a sol word, which the specification leaves
   undefined, and two SRAM read-enable changes whose port traces are
-  identical. At the top the survivors are the extra row read on one bank,
-  the scan-enable hold on one merge-table write enable and the partitions'
-  reset and start registers, which the top's run signal makes redundant.
-- The top's release run (`signoff run signoff/fenugreek_pcu.toml
-  --release`) was run on the release 1.1 layout with 7c51368's
-  constraints, not in the build itself: SIGNOFF PASS with 30 passed (bench
-  17 of 17, lines 99.4%, branches 99.2%, mutants 86.7% and 90%, recorded
-  figures matched).
+  identical. At the top, 4 of 30 mutants survive: the extra row read on
+  one bank, the scan-enable hold on one merge-table write enable, and two
+  partition resets (one channel's reset synchronizer stage and one
+  partition's high-pass reset), which the top's run signal makes redundant;
+  and 2 of 20 control mutants: one partition's start and one pixel
+  input's configuration enable, each held at 1. Their causes were not
+  traced further.
