@@ -89,9 +89,12 @@ RESULTS_PORT_SKEW ?= $(BUILD)/timing_checks
 RESULTS_IR_SHIFT ?= $(BUILD)/checks/ir_shift
 RESULTS_PHYSICAL ?= $(BUILD)/checks/physical.log
 RESULTS_OUT ?= doc/results.rst
+RESULTS_PYTHON ?= openroad -python -no_init -no_splash -exit
 
+# the cell count reads the final databases, hence openroad's python
 results:
-	$(PYTHON) flow/results.py --commit $(RESULTS_COMMIT) --chan-report $(RESULTS_CHAN_REPORT) --top-report $(RESULTS_TOP_REPORT) \
+	$(RESULTS_PYTHON) flow/results.py --commit $(RESULTS_COMMIT) --chan-report $(RESULTS_CHAN_REPORT) --top-report $(RESULTS_TOP_REPORT) \
 	  --flat-timing $(RESULTS_FLAT_TIMING) --port-skew $(RESULTS_PORT_SKEW) --ir-shift $(RESULTS_IR_SHIFT) \
 	  --physical $(RESULTS_PHYSICAL) --top-chains $(HANDOFF_TOP_DIR)/scan_chains.txt \
-	  --partition-chains $(HANDOFF_CHAN_DIR)/scan_chains.txt --out $(RESULTS_OUT)
+	  --partition-chains $(HANDOFF_CHAN_DIR)/scan_chains.txt --chan-dir $(HANDOFF_CHAN_DIR) --top-dir $(HANDOFF_TOP_DIR) \
+	  --out $(RESULTS_OUT)

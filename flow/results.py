@@ -16,6 +16,53 @@ SHARES = {"pcu_chan": {"func": 0.6, "shift": 0.75}, "fenugreek_pcu": {"func": 1.
 TOTAL_SHARE = 2.0
 MARGIN = 1.25
 EDGE_SHARE = 25.0
+PARTITIONS = ("pcu_chan",)
+NUMBERS = {2: "two", 3: "three", 4: "four", 5: "five", 6: "six", 7: "seven", 8: "eight"}
+
+CELL_CLASSES = (
+    ("scan", "flip-flops, scan"),
+    ("flop", "flip-flops, plain"),
+    ("latch", "latches and clock gates"),
+    ("logic", "combinational logic"),
+    ("synth_buffer", "buffers and inverters from synthesis"),
+    ("repair", "timing-repair buffers"),
+    ("hold", "hold buffers"),
+    ("clock", "clock-tree buffers and inverters"),
+    ("port", "port buffers"),
+    ("detour", "SRAM detours and band junctions"),
+    ("tie", "tie cells"),
+    ("antenna", "antenna diodes"),
+    ("tap", "tap cells"),
+    ("fill", "fill and decap"),
+    ("sram", "SRAMs"),
+    ("partition", "partitions"),
+)
+NOT_STANDARD = {"antenna", "tap", "fill", "sram", "partition"}
+
+# masters by function, first match wins
+MASTER_CLASSES = (
+    (r"sg13g2_sdf\w+", "scan"),
+    (r"sg13g2_df\w+", "flop"),
+    (r"sg13g2_(dl[hl]\w*|s?lgcp)_\d+", "latch"),
+    (r"sg13g2_(buf|inv)_\d+|sg13g2_dlygate4sd\d_1", "buffer"),
+    (r"sg13g2_(a21oi?|a221oi|a22oi|and[234]|nand[234]b?|nor[234]b?|or[234]|o21ai|xor2|xnor2|mux[24]|ebufn|einvn)_\d+",
+     "logic"),
+    (r"sg13g2_tie(hi|lo)", "tie"),
+    (r"sg13g2_antennanp", "antenna"),
+    (r"sg13g2_(fill|decap)_\d+", "fill"),
+    (r"RM_IHPSG13_\w+", "sram"),
+)
+TAP_TYPES = {"CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
+
+# buffers and inverters by the name that their inserting step gives them
+BUFFER_NAMES = (
+    (r"_\d+_|.*\$.*", "synth_buffer"),
+    (r"hold\d+|sync_hold_\d+", "hold"),
+    (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|sram_clock_.+|port_clock_\d+", "clock"),
+    (r"input\d+|output\d+|input_\w+|output_\w+|port_buffer_.+|pixel_port_\d+|pixel_branch_\d+", "port"),
+    (r"detour_\d+|band_junction_\d+", "detour"),
+    (r"(wire|place|fanout|load_slew|max_length|rebuffer|split|clone)\d+", "repair"),
+)
 
 
 def read_text(path):
@@ -248,6 +295,185 @@ def slew_rows(report, run):
     return [[report.level, f"{value:.1f} ps", f"{limit} ps", "met" if worst["status"] == "pass" else "missed", run, "measured"]]
 
 
+def cell_class(master, name, lef_type=None, clock=False):
+    if master in PARTITIONS:
+        return "partition"
+    if lef_type in TAP_TYPES:
+        return "tap"
+    kind = next((kind for pattern, kind in MASTER_CLASSES if re.fullmatch(pattern, master)), None)
+    if kind != "buffer":
+        return kind
+    kind = next((kind for pattern, kind in BUFFER_NAMES if re.fullmatch(pattern, name)), None)
+
+    # The clock-tree builder repairs long clock nets with the resizer's wire
+    # buffers, and routing detours on clock nets use clock buffers, so a
+    # repeater on a clock net belongs to the tree.
+    if clock and kind in ("repair", "detour"):
+        return "clock"
+    return kind
+
+
+def netlist_cells(path):
+    source = re.sub(r"/\*.*?\*/|\(\*.*?\*\)|//[^\n]*", " ", read_text(path), flags=re.S)
+    cells = []
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign"}
+    for statement in source.split(";"):
+        words = statement.split()
+        if words and words[0] == "endmodule":
+            words = words[1:]
+        if not words or words[0] in keywords:
+            continue
+        match = re.fullmatch(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(.*\)\s*", statement, re.S)
+        if match is None:
+            raise Failure(f"{path}: cannot read '{' '.join(words)[:80]}'")
+        cells.append((match.group(1), match.group(2).lstrip("\\")))
+    return cells
+
+
+def stat_cells(path):
+    lines = read_text(path).splitlines()
+    start = [number for number, line in enumerate(lines) if re.fullmatch(r"\s*\d+\s+\S+\s+cells", line)]
+    if len(start) != 1:
+        raise Failure(f"{path} has no single cell total")
+    total = int(lines[start[0]].split()[0])
+    masters = {}
+    for line in lines[start[0] + 1:]:
+        if not line.strip():
+            break
+        match = re.fullmatch(r"\s*(\d+)\s+\S+\s+\\?(\S+)", line)
+        if match is None:
+            raise Failure(f"{path}: cannot read '{line.strip()}'")
+        masters[match.group(2)] = int(match.group(1))
+    return total, masters
+
+
+def usage_cells(path):
+    lines = read_text(path).splitlines()
+    totals = [int(line.split()[1]) for line in lines if re.fullmatch(r"\s*Total\s+\d+\s+[\d.]+", line)]
+    if len(totals) != 1 or "Cell instance report:" not in [line.strip() for line in lines]:
+        raise Failure(f"{path} is no cell usage report")
+    masters = {}
+    for line in lines[[line.strip() for line in lines].index("Cell instance report:") + 1:]:
+        if not line.strip():
+            break
+        words = line.split()
+        if len(words) != 3 or not words[1].isdigit():
+            raise Failure(f"{path}: cannot read '{line.strip()}'")
+        masters[words[0]] = int(words[1])
+    return totals[0], masters
+
+
+def database_cells(path, level):
+    try:
+        import odb
+    except ImportError:
+        raise Failure("the cell count reads databases and must run in openroad -python")
+    if not os.path.isfile(path):
+        raise Failure(f"no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise Failure(f"{path} holds no block")
+    block = db.getChip().getBlock()
+    if block.getName() != level:
+        raise Failure(f"{path} holds {block.getName()}, not {level}")
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        clock = any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+                    for iterm in inst.getITerms())
+        cells.append((master.getName(), inst.getName(), master.getType(), clock))
+    return cells
+
+
+def tally(cells, total, masters, path):
+    by_master = {}
+    for cell in cells:
+        by_master[cell[0]] = by_master.get(cell[0], 0) + 1
+    if len(cells) != total or by_master != masters:
+        differ = sorted(name for name in set(by_master) | set(masters) if by_master.get(name) != masters.get(name))
+        raise Failure(f"{path}: {len(cells)} instances against {total} in its report, masters differ: {', '.join(differ) or 'none'}")
+    counts = {key: 0 for key, _ in CELL_CLASSES}
+    strays = []
+    for master, name, *more in cells:
+        kind = cell_class(master, name, *more)
+        if kind not in counts:
+            strays.append(f"{name} ({master})")
+            continue
+        counts[kind] += 1
+    if strays:
+        raise Failure(f"{path}: {len(strays)} instances fall in no class, first {', '.join(strays[:5])}")
+    if sum(counts.values()) != total:
+        raise Failure(f"{path}: the classes hold {sum(counts.values())} instances of {total}")
+    return counts
+
+
+def level_counts(folder, level):
+    netlist = os.path.join(folder, "1_synth.v")
+    database = os.path.join(folder, "6_final.odb")
+    synthesis = tally(netlist_cells(netlist), *stat_cells(os.path.join(folder, "synth_stat.rpt")), netlist)
+    final = tally(database_cells(database, level), *usage_cells(os.path.join(folder, "reports", "6_final_cells.rpt")), database)
+    return synthesis, final
+
+
+def standard(counts):
+    return sum(count for key, count in counts.items() if key not in NOT_STANDARD)
+
+
+def cell_rows(columns):
+    rows = [[label] + [f"{column[key]:,}" for column in columns] for key, label in CELL_CLASSES]
+    rows.append(["standard cells"] + [f"{standard(column):,}" for column in columns])
+    rows.append(["all instances"] + [f"{sum(column.values()):,}" for column in columns])
+    return rows
+
+
+def chip_counts(partition, top):
+    copies = top["partition"]
+    if copies == 0:
+        raise Failure("the top database holds no partition")
+    return {key: copies * partition[key] + top[key] if key != "partition" else top[key] for key in partition}
+
+
+GROWTH = {
+    "repair": "The resizer adds {chip} timing-repair buffers ({partition}, {top}) in its repair of slew, capacitance, "
+              "fanout, wire length and setup after placement, clock-tree synthesis and routing.",
+    "tie": "Tie cells add {chip} ({partition}, {top}) because the floorplan gives every tied pin a tie cell of its own, "
+           "where synthesis left one of each kind. Most tied pins are the resets of flip-flops that have none and the "
+           "SRAMs' mask and test inputs.",
+    "clock": "The clock trees add {chip} buffers and inverters ({partition}, {top}), the builder's dummy loads and the "
+             "flow's own delay, trunk and SRAM clock buffers included.",
+    "hold": "Hold repair after clock-tree synthesis and routing adds {chip} delay cells ({partition}, {top}), those at "
+            "the top's configuration crossing included.",
+    "port": "The port buffers of both levels add {chip} ({partition}, {top}).",
+    "detour": "Buffers that take nets round the stacked SRAMs, or split the top's band nets at the centre region's "
+              "corners, add {chip} ({partition}, {top}).",
+    "logic": "Gates cloned by the resizer add {chip} combinational cells ({partition}, {top}).",
+}
+
+
+def growth_text(partition, top, chip):
+    def change(key):
+        return [counts[1][key] - counts[0][key] for counts in (chip, partition, top)]
+
+    before = standard(chip[0])
+    added = standard(chip[1]) - before
+    text = (f"In all, the standard cells grow from {before:,} at synthesis to {standard(chip[1]):,} in the final "
+            f"databases, by {added:,} or {100.0 * added / before:.0f}%. Figures in parentheses are for one partition and "
+            "for the top. ")
+    grown = sorted((key for key in GROWTH if change(key)[0] > 0), key=lambda key: -change(key)[0])
+    for key in grown:
+        total, one, own = change(key)
+        text += GROWTH[key].format(chip=f"{total:,}", partition=f"{one:,}", top=f"{own:,}") + " "
+    total, one, own = change("synth_buffer")
+    if total < 0:
+        text += (f"Against these, the floorplan removes {-total:,} buffers of synthesis ({-one:,}, {-own:,}) before "
+                 "placement, and the resizer buffers the placed wires instead. ")
+    if change("logic")[0] == 0 and change("scan")[0] + change("flop")[0] == 0:
+        text += (f"Combinational logic and flip-flops keep their counts, and scan insertion turns {change('scan')[0]:,} "
+                 "plain flip-flops into scan flip-flops.")
+    return text.strip()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--commit", required=True)
@@ -259,6 +485,8 @@ def main():
     parser.add_argument("--physical", required=True)
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--partition-chains", required=True)
+    parser.add_argument("--chan-dir", required=True)
+    parser.add_argument("--top-dir", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -280,6 +508,11 @@ def main():
         edges = edge_rows(args.top_chains, args.partition_chains, "G")
         holds = hold_rows(args.physical, "F")
         slews = slew_rows(reports["pcu_chan"], "A") + slew_rows(reports["fenugreek_pcu"], "B")
+        partition = level_counts(args.chan_dir, "pcu_chan")
+        top = level_counts(args.top_dir, "fenugreek_pcu")
+        chip = [chip_counts(partition[stage], top[stage]) for stage in range(2)]
+        cells = cell_rows([partition[0], partition[1], top[0], top[1], chip[0], chip[1]])
+        growth = growth_text(partition, top, chip)
     except Failure as failure:
         sys.exit(f"error: {failure}")
 
@@ -307,6 +540,14 @@ def main():
                     holds, ["Level", "Buffers", "Area", "Cell area", "Share", "Limit", "Verdict", "Run"])
     text += section("Clock slew", "Worst clock-pin slew at the typical corner.",
                     slews, ["Level", "Worst", "Limit", "Result", "Run", "Basis"])
+    text += section("Cell count",
+                    "Instances of each level by class, in the synthesized netlist and in the final database. The chip "
+                    f"columns count the partition {NUMBERS.get(top[1]['partition'], top[1]['partition'])} times. "
+                    "Standard cells are the instances with a logic function, buffers and tie cells included, while "
+                    "fill, decap, tap cells, antenna diodes, SRAMs and partitions are left out.",
+                    cells, ["Class", "pcu_chan synthesis", "pcu_chan final", "fenugreek_pcu synthesis",
+                            "fenugreek_pcu final", "chip synthesis", "chip final"])
+    text += growth + "\n"
     with open(args.out, "w") as out:
         out.write(text)
 
