@@ -41,7 +41,8 @@
       "+test=resets +seed=7",
       "+test=test_mode +seed=8",
       "+test=rows +seed=9",
-      "+test=scan_hold +seed=10"
+      "+test=scan_hold +seed=10",
+      "+test=starts +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

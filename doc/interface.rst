@@ -148,6 +148,20 @@ configuration in force at the restart (offsets included) is used.
 
 Only one condition is counted in a cycle, the first in the table's order.
 
+A partition starts capture whenever its ``cfg_enable`` rises, whether or
+not the word of the start cycle is valid and has its sol high
+(`Fenugreek-PCU specification`, section Partition interface). The top
+raises ``cfg_enable`` only with a common sol word, but the partition itself
+behaves as follows. The write pointer restarts at 0, and raw word 0 is the
+first valid word captured in the start cycle or later, with its sol high or
+low. The offsets are those present in the start cycle. Flags and rows then
+follow from raw word 0 exactly as after a start with a sol word. Later words
+are numbered in the order of capture, and a word that begins a raw line may
+have its sol low. A captured word with its sol high is always written as
+word 0 of the raw line that the count has reached. At a count that is not a
+multiple of 128 this moves the write pointer back, and the flags and rows
+that follow are not defined.
+
 Patch link
 ----------
 

@@ -183,6 +183,8 @@ module pcu_chan_tb;
   int near_above = 0, near_equal = 0, full_scale = 0, early_flags = 0, shared_lines = 0;
   int rows_checked = 0, rows_skipped = 0, captures = 0, resets = 0, held_resets = 0;
   int worst_latency = 0, quick_restarts = 0, edge_rows = 0;
+  int late_starts = 0, bare_starts = 0, dropped_sols = 0, late_rows = 0;
+  bit late_capture = 0;
 
   // expected flag word from the raw words captured so far
   function automatic int raw_pixel(int m);
@@ -392,6 +394,7 @@ module pcu_chan_tb;
       return;
     end
     rows_checked++;
+    if (late_capture) late_rows++;
     if (p % 1024 > 1016 || request_x[requested] > 1016 || request_x[requested] < po && po > 0) edge_rows++;
     if (row_seen[requested] !== want)
       fail($sformatf("row (line %0d, x %0d) with offsets %0d/%0d: %h, expected %h", request_line[requested], request_x[requested], lo, po, row_seen[requested], want));
@@ -425,6 +428,7 @@ module pcu_chan_tb;
       running = 1;
       offsets_known = 1;
       start_at[cycle] = 1;
+      late_capture = !present_at[cycle - 3];
       line_offset = int'(cfg_line_offset);
       pixel_offset = int'(cfg_pixel_offset);
       capture_scene = planned_scene;
@@ -469,6 +473,8 @@ module pcu_chan_tb;
   int finish_at = 0;
   int scan_step = 0;
   logic [23:0] held_flags = '0;
+  int lead_left = 0;
+  bit first_sol = 1;
 
   function automatic int choose_pixel_offset();
     case (draw(9))
@@ -545,6 +551,35 @@ module pcu_chan_tb;
     pix_data = {32'(draw(1 << 30)) ^ 32'(mix(cycle)), 32'(mix(cycle + 7))};
   endtask
 
+  // starts without a valid sol word in the start cycle
+  task automatic choose_start();
+    lead_left = 0;
+    first_sol = 1;
+    if (test_name != "starts") return;
+    if (captures_planned inside {2, 4} || chance(50)) begin
+      lead_left = 1 + draw(6);
+      late_starts++;
+    end
+    if (captures_planned inside {3, 4} || chance(30)) begin
+      first_sol = 0;
+      bare_starts++;
+    end
+  endtask
+
+  task automatic send_word();
+    pix_valid = 1;
+    pix_sol = next_word % 128 == 0;
+    if (next_word == 0) pix_sol = first_sol;
+    else if (pix_sol && test_name == "starts" && chance(15)) begin
+      pix_sol = 0;
+      dropped_sols++;
+    end
+    pix_data = scene_word(planned_scene, 1024 * planned_line_offset + planned_pixel_offset, next_word);
+    present_at[cycle] = 1;
+    present_data[cycle] = pix_data;
+    next_word++;
+  endtask
+
   task automatic send_pixels();
     present_at[cycle] = 0;
     present_data[cycle] = 'x;
@@ -554,9 +589,7 @@ module pcu_chan_tb;
         if (idle_left > 0) idle_left--;
         if (idle_left == 0 && reset_left == 0 && captures_planned < capture_total) begin
           plan_capture();
-          pix_valid = 1;
-          pix_sol = 1;
-          pix_data = scene_word(planned_scene, 1024 * planned_line_offset + planned_pixel_offset, 0);
+          choose_start();
           cfg_line_offset = 3'(planned_line_offset);
           cfg_pixel_offset = 10'(planned_pixel_offset);
           hold_offsets_until = cycle + 4;
@@ -566,26 +599,30 @@ module pcu_chan_tb;
             default: next_threshold = 11'(draw(700));
           endcase
           threshold_due = 1;
-          next_word = 1;
+          next_word = 0;
           send_state = Sending;
-          present_at[cycle] = 1;
-          present_data[cycle] = pix_data;
+          if (lead_left > 0) begin
+            lead_left--;
+            pix_valid = 0;
+          end else begin
+            send_word();
+          end
         end
       end
       Sending: begin
-        if (next_word >= words_to_send) begin
+        if (lead_left > 0) begin
+          lead_left--;
+          pix_valid = 0;
+          pix_sol = chance(50);
+          pix_data = {32'(mix(cycle + 3)), 32'(mix(cycle + 5))};
+        end else if (next_word >= words_to_send) begin
           present_idle_traffic();
           send_state = Idle;
           idle_left = test_name == "restarts" || chance(30) ? 1 + draw(3) : 5 + draw(60);
           if (test_name == "scan_hold") idle_left = 200;
           if (idle_left == 1) quick_restarts++;
         end else if (word_valid()) begin
-          pix_valid = 1;
-          pix_sol = next_word % 128 == 0;
-          pix_data = scene_word(planned_scene, 1024 * planned_line_offset + planned_pixel_offset, next_word);
-          present_at[cycle] = 1;
-          present_data[cycle] = pix_data;
-          next_word++;
+          send_word();
         end else begin
           pix_valid = 0;
           pix_sol = chance(50);
@@ -727,7 +764,7 @@ module pcu_chan_tb;
     request_at[cycle] = 1;
     request_line[cycle] = int'(cut_line);
     request_x[cycle] = int'(cut_x);
-    next_request = cycle + 4 + (test_name == "rows" || chance(30) ? 0 : draw(24));
+    next_request = cycle + 4 + (test_name inside {"rows", "starts"} || chance(30) ? 0 : draw(24));
   endtask
 
   // back-to-back cuts of complete windows, one line request every four cycles
@@ -795,6 +832,7 @@ module pcu_chan_tb;
       "resets": capture_total = 8;
       "test_mode": capture_total = 3;
       "rows": capture_total = 8;
+      "starts": capture_total = 10;
       "scan_hold": capture_total = 3;
       "workload": capture_total = 1;
       default: begin
@@ -834,6 +872,11 @@ module pcu_chan_tb;
     if (cycle >= limit) fail("stimulus did not finish");
     if (flagged_words == 0 || rows_checked == 0) fail("nothing was checked");
     if (test_name == "resets" && resets < 3 || test_name == "test_mode" && held_resets < 3) fail("too few resets");
+    if (test_name == "starts") begin
+      $display("%s seed %0d: %0d late starts (%0d rows checked after them), %0d starts with sol low, %0d line starts with sol low",
+        test_name, seed, late_starts, late_rows, bare_starts, dropped_sols);
+      if (late_starts < 3 || late_rows < 100 || bare_starts < 2 || dropped_sols == 0) fail("too few starts without a valid sol word");
+    end
     if (test_name == "workload") begin
       $display("%s seed %0d: %0d cuts from cycle %0d, %0d row requests", test_name, seed, cuts, first_cut, requests_sent);
       if (rows_checked != requests_sent) fail($sformatf("%0d of %0d rows checked", rows_checked, requests_sent));
