@@ -65,6 +65,32 @@ flat-timing:
 	  done; \
 	done
 
+# layout pictures of both levels, a small and a large one each, drawn from the
+# final databases already in a build and without the supply straps. The
+# databases are not rebuilt, so another build is drawn with PICTURE_BUILD set
+# to its folder.
+PICTURE_BUILD ?= $(BUILD)
+PICTURE_DIR ?= $(PICTURE_BUILD)/pictures
+PICTURE_PYTHON := openroad -python -no_init -no_splash -exit
+.PHONY: pictures release-pictures
+pictures:
+	mkdir -p $(PICTURE_DIR)
+	$(PICTURE_PYTHON) flow/final_picture.py --odb $(PICTURE_BUILD)/fenugreek_pcu/6_final.odb \
+	  --picture $(PICTURE_DIR)/fenugreek_pcu.png 1600 --picture $(PICTURE_DIR)/fenugreek_pcu_large.png 4800 \
+	  > $(PICTURE_DIR)/fenugreek_pcu.log 2>&1 || (tail -20 $(PICTURE_DIR)/fenugreek_pcu.log; exit 1)
+	$(PICTURE_PYTHON) flow/final_picture.py --odb $(PICTURE_BUILD)/pcu_chan/6_final.odb \
+	  --picture $(PICTURE_DIR)/pcu_chan.png 1000 --picture $(PICTURE_DIR)/pcu_chan_large.png 2400 \
+	  > $(PICTURE_DIR)/pcu_chan.log 2>&1 || (tail -20 $(PICTURE_DIR)/pcu_chan.log; exit 1)
+	grep -h '^picture' $(PICTURE_DIR)/fenugreek_pcu.log $(PICTURE_DIR)/pcu_chan.log
+
+# a release copies the pictures of its build under runs/, where the README
+# shows runs/fenugreek_pcu_release.png
+release-pictures: pictures
+	for level in fenugreek_pcu pcu_chan; do \
+	  cp $(PICTURE_DIR)/$$level.png runs/$${level}_release.png; \
+	  cp $(PICTURE_DIR)/$${level}_large.png runs/$${level}_release_large.png; \
+	done
+
 .PHONY: signoff handoff
 # every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks; only SIGNOFF PASS at both levels and passing checks
