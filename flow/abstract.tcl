@@ -10,10 +10,23 @@ foreach lib $::env(FLOW_MACRO_LIBS) {
   read_liberty [string map [list slow_1p08V_125C [lindex $suffix 1]] $lib]
 }
 read_db $out/6_final.odb
-source $platform/setRC.tcl
+
+# each corner's view on that corner's parasitics, scaled as sign-off scales
+# the kit's nominal rules: 1.12 times the capacitance at slow, 0.88 at fast
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/abstract_$corner.spef
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/abstract_$corner.nominal.spef
+set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
+set source [open $out/abstract_$corner.nominal.spef]
+set text [read $source]
+close $source
+if {[string first "*C_UNIT 1 PF" $text] < 0} {
+  error "abstract: no *C_UNIT 1 PF line in the extracted SPEF"
+}
+set spef [open $out/abstract_$corner.spef w]
+puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+close $spef
+file delete $out/abstract_$corner.nominal.spef
 read_spef $out/abstract_$corner.spef
 
 # the view is written without port drivers, which write_timing_model would
