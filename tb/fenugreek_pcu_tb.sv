@@ -9,6 +9,7 @@ module fenugreek_pcu_tb;
   localparam int MAX_DEFECTS = 8192;
   localparam int MAX_FAULTS = 1024;
   localparam int DRAIN_CYCLES = 64;
+  localparam int LEAD_IN_WORDS = 24;  // beyond the 16 words of read delay
 
   localparam int ADDR_CONTROL = 'h00;
   localparam int ADDR_STATUS = 'h01;
@@ -312,6 +313,18 @@ module fenugreek_pcu_tb;
     end
   endtask
 
+  // valid words without sol ahead of line 0, which must not be captured.
+  // They are full scale, so a disabled channel that writes one into its
+  // line buffer shows a flagged step in line 0.
+  task automatic lead_in(int count);
+    repeat (count) begin
+      @(negedge clk_pix);
+      pix_valid = '1;
+      pix_sol = '0;
+      for (int c = 0; c < 4; c++) pix_data[c] = '1;
+    end
+  endtask
+
   task automatic stream_segment(int s, int line_count, bit with_faults);
     int period = segment_gap_period(s);
     int length = segment_gap_length(s);
@@ -319,6 +332,7 @@ module fenugreek_pcu_tb;
     int list[$];
 
     stream_busy = 1'b1;
+    lead_in(LEAD_IN_WORDS);
     for (int line = 0; line < line_count && !stream_stop; line++) begin
       stream_line = line;
       select_defects(s, line, line + 9, list);
@@ -374,8 +388,26 @@ module fenugreek_pcu_tb;
   longint saturated_cycles = 0;
   int saturated_pairs = 0;
 
+  // the FIFO is empty from the pixel reset until a packet completes, which
+  // takes far more than this many cycles. A flop that powers up with its
+  // reset already low clears only at the first edge, so that edge is skipped.
+  localparam int RESET_QUIET_CYCLES = 64;
+  int pix_reset_edges = 0;
+  int since_pix_reset = RESET_QUIET_CYCLES + 1;
+
   always @(posedge clk_pix) begin
     pix_cycle++;
+    if (!rst_pix_n) begin
+      pix_reset_edges++;
+      since_pix_reset = 0;
+    end else if (since_pix_reset <= RESET_QUIET_CYCLES) begin
+      pix_reset_edges = 0;
+      since_pix_reset++;
+    end
+    if ((rst_pix_n ? since_pix_reset <= RESET_QUIET_CYCLES : pix_reset_edges > 1) && patch_valid !== 1'b0)
+      fail($sformatf("patch_valid is %b %s", patch_valid,
+                     rst_pix_n ? $sformatf("%0d cycles after the pixel reset", since_pix_reset) : "during the pixel reset"));
+
     if (!rst_pix_n) begin
       link_armed <= 1'b1;
       link_stalled = 1'b0;
