@@ -24,6 +24,12 @@ bench:
 bench-chan:
 	signoff run signoff/pcu_chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench.pcu_chan
 
+# equivalence proofs of the mutant survivors that no port of a bench can see
+.PHONY: mutant-proofs
+MUTANT_PROOFS ?= tests/mutant_proofs
+mutant-proofs:
+	$(PYTHON) tests/mutant_proofs/run.py --proofs $(MUTANT_PROOFS) --out $(BUILD)/mutant_proofs --jobs 4
+
 include flow/flow.mk
 -include $(wildcard checks/*.mk)
 include flow/handoff.mk
