@@ -1,4 +1,4 @@
-.PHONY: check-port-skew scan-random
+.PHONY: check-port-skew scan-random check-views
 
 # port register skew across the levels, one sta session per mode and corner
 PORT_SKEW_MODES ?= func shift capture
@@ -46,3 +46,47 @@ scan-random:
 	    --top-netlist $(SCAN_TOP_NETLIST) --top-chains $(SCAN_TOP_CHAINS) \
 	    --chan-netlist $(SCAN_PARTITION_NETLIST) --chan-chains $(SCAN_PARTITION_CHAINS) || exit 1; \
 	done
+
+# partition views against flat timing on the boundary paths, one sta session
+# per mode, corner and kind; the sessions of a corner run side by side
+VIEW_MODES ?= func shift capture
+VIEW_CORNERS ?= slow fast
+VIEW_DIR ?= $(BUILD)/pcu_chan
+VIEW_OUT ?= $(BUILD)/timing_checks/views
+VIEW_TOP ?= $(BUILD)/signoff/fenugreek_pcu/layout/final.v
+VIEW_TOP_PARASITICS ?= $(BUILD)/signoff/fenugreek_pcu/parasitics
+VIEW_PARTITION ?= $(BUILD)/signoff/pcu_chan/layout/final.v
+VIEW_PARTITION_PARASITICS ?= $(BUILD)/signoff/pcu_chan/parasitics
+VIEW_WINDOW ?= 1.0
+VIEW_TOLERANCE ?= 0.1
+VIEW_INSERTION_TOLERANCE ?= 0.05
+
+check-views: THREADS = 2
+check-views:
+	mkdir -p $(VIEW_OUT)
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    slow) extraction=slow_1p08V_125C ;; \
+	    fast) extraction=fast_1p32V_m40C ;; \
+	    *) echo "check-views: no extraction corner for $$corner"; exit 1 ;; \
+	  esac; \
+	  for mode in $(VIEW_MODES); do \
+	    common="-corner $$corner -mode $$mode -top $(VIEW_TOP) -top_spef $(VIEW_TOP_PARASITICS)/$$extraction.spef -sdc constraints/fenugreek_pcu.$$mode.sdc"; \
+	    echo "set argv {$$common -view $(VIEW_DIR)/pcu_chan_$$corner.lib}; source checks/view_boundary.tcl" \
+	      | sta -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $(VIEW_OUT)/view.$$mode.$$corner.rpt 2>&1 & \
+	    echo "set argv {$$common -partition $(VIEW_PARTITION) -partition_spef $(VIEW_PARTITION_PARASITICS)/$$extraction.spef}; source checks/view_boundary.tcl" \
+	      | sta -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $(VIEW_OUT)/flat.$$mode.$$corner.rpt 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    $(PYTHON) checks/view_boundary.py --view $(VIEW_OUT)/view.$$mode.$$corner.rpt --flat $(VIEW_OUT)/flat.$$mode.$$corner.rpt \
+	      --insertion $(VIEW_DIR)/pcu_chan_$$corner.insertion --mode $$mode --corner $$corner --window $(VIEW_WINDOW) \
+	      --tolerance $(VIEW_TOLERANCE) --insertion-tolerance $(VIEW_INSERTION_TOLERANCE) \
+	      | tee $(VIEW_OUT)/compare.$$mode.$$corner.txt | grep -v '^view_only'; \
+	    test $${PIPESTATUS[0]} = 0 || failed=1; \
+	  done; \
+	done; \
+	test $$failed = 0

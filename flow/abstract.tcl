@@ -45,7 +45,75 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $out/abstract_$corner.sdc
 
-write_timing_model -library_name pcu_chan_$corner $out/pcu_chan_$corner.lib
+write_timing_model -library_name pcu_chan_$corner $out/pcu_chan_$corner.bare.lib
+
+# write_timing_model leaves the 5% derates out of the view's checks, so the
+# top read input paths up to 0.36 ns better than flat timing. The input
+# checks are measured again with the derates on, from input delays of 0,
+# without uncertainty, which is the top's, and with test_mode free, so that
+# one view serves every mode. The output arcs stay underated,
+# since the top derates a view's arcs as it does any cell's.
+set clock [get_clocks clk_pix]
+set period [get_property $clock period]
+set_clock_uncertainty 0 $clock
+unset_case_analysis [get_ports test_mode]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk test_mode VDD VSS}} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock $clock $data_inputs
+
+set checks {}
+foreach port $data_inputs {
+  if {![llength [sta::find_timing_paths -from $port -group_path_count 1 -endpoint_path_count 1]]} continue
+  foreach {type side} {setup_rising max hold_rising min} {
+    foreach transition {rise fall} {
+      set ends [sta::find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        puts "abstract: no $side path from a [get_full_name $port] $transition"
+        continue
+      }
+      set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+      dict set checks [get_full_name $port] $type $transition [format %.5f [expr {$side eq "max" ? $period - $slack : -$slack}]]
+    }
+  }
+}
+
+set source [open $out/pcu_chan_$corner.bare.lib]
+set lib [open $out/pcu_chan_$corner.lib w]
+set pin ""
+set type ""
+set replaced 0
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+  } elseif {$pin ne "" && [dict exists $checks $pin $type] && [regexp {^(\s*)(rise|fall)_constraint\(} $line -> indent transition]} {
+    set pending [dict get $checks $pin $type $transition]
+  } elseif {[info exists pending] && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+    set line "${indent}values(\"$pending\");"
+    unset pending
+    incr replaced
+  }
+  puts $lib $line
+}
+close $source
+close $lib
+set expected 0
+dict for {port types} $checks {
+  dict for {type transitions} $types {
+    incr expected [dict size $transitions]
+  }
+}
+if {$replaced != $expected} {
+  error "abstract: $replaced of $expected input checks replaced"
+}
+puts "abstract: $replaced input checks measured with derates"
+file delete $out/pcu_chan_$corner.bare.lib
 
 # mean clock arrival at the registers, which the top's tree allows for
 set total 0.0

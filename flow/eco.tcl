@@ -42,13 +42,13 @@ puts $summary "before hold_wns_ns [format %.3f $hold]"
 # corner larger ones: the partition's SRAM data inputs met hold here and
 # missed by 0.004 ns there. The repair keeps 0.1 ns on hold and on setup.
 # At the top it reads sign-off's scaled parasitics (see the extraction
-# script) and keeps 0.15 ns on setup. There setup is repaired by sizing and
-# pin swaps only: its buffer move stopped on a three-pin net in the merge
-# unit that the incremental global route had no tree for (RSZ-0074).
+# script) and keeps 0.3 ns on setup, because the reroute and the antenna
+# rounds after it cost the merge unit's paths 0.105 ns in release 1.2 (this
+# session +0.185 ns, sign-off +0.080 ns).
 set margin 0.1
 set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
-set setup_margin [expr {$top_level ? 0.15 : 0.1}]
-set setup_moves [expr {$top_level ? "sizeup,swap" : "sizeup,swap,buffer"}]
+set setup_margin [expr {$top_level ? 0.3 : 0.1}]
+set setup_moves "sizeup,swap,buffer"
 set before [pin_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {

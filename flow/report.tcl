@@ -15,8 +15,21 @@ if {$stage in {5_route 6_final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $reports/$stage.spef
-  read_spef -corner slow $reports/$stage.spef
-  read_spef -corner fast $reports/$stage.spef
+
+  # capacitance scaled as sign-off scales the nominal rules at each corner
+  set source [open $reports/$stage.spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+      error "report: no *C_UNIT 1 PF line in $reports/$stage.spef"
+    }
+    set spef [open $reports/$stage.$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $spef
+    read_spef -corner $corner $reports/$stage.$corner.spef
+    file delete $reports/$stage.$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }
