@@ -374,3 +374,68 @@ tracks) and the south band (about 330 nets against about 440 tracks).
        unchanged); each pixel port has a buffer in that row, and the
        valid and start-of-line branches run along it with repeaters.
      - electrical at sign-off
+
+Release 1.2 review
+------------------
+
+The release 1.2 build was read as the chip's integrator would read it
+before accepting the hand-off. The findings below were fixed or traced in
+release 1.3, whose build figures are in the results document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition's timing views were written on nominal parasitics at
+       every corner, and ``write_timing_model`` leaves the 5% derates out
+       of a view's checks. On the release 1.2 layout the top read the
+       partitions' input setup up to 0.53 ns and output setup 0.12 ns
+       better through the views than in flat timing, and the top's own
+       sign-off run is timed through those views.
+     - serious
+     - Each view is written from the partition's extraction with the
+       capacitance scaled as sign-off scales it at that corner, and every
+       input's setup check is measured again with the derates on. The
+       hold checks stay as written (derated, they put 54 delay cells in
+       the north row and global routing overflowed).
+     - ``make check-views``: every boundary class and the clock insertion,
+       view against flat, in every mode at slow and fast, 0.1 ns
+   * - R2
+     - The cells as placed (96,976 standard cells) were not stated, and
+       the plan's 77,000 was not corrected.
+     - minor
+     - The specification gives the count and its growth from synthesis,
+       and the results document breaks it down by class for each build.
+     - ``make results``
+   * - R3
+     - Nine mutants survived the benches, and their causes were not
+       traced.
+     - moderate
+     - Partition mutant 2 and top mutant 108 are caught by new runs, and
+       five are proved equivalent at the ports in functional mode. Top
+       mutants 10 and 17 stay open (see the bench and mutant record).
+     - ``starts`` run of the partition bench, lead-in words of the top
+       bench, ``make mutant-proofs``
+   * - R4
+     - The top met setup by 0.080 ns, and its ECO repaired by sizing
+       alone since the buffer move had stopped on RSZ-0074.
+     - moderate
+     - The worst paths were read: the merge unit's select logic sits in
+       the band between the merge tables, and a six-buffer chain carries
+       its result 840 um to queue registers in the west logic column. The
+       ECO's buffer move runs again (the antenna rounds that left a net
+       without a global-route tree now follow it), and the ECO keeps
+       0.3 ns of setup.
+     - setup at sign-off, ``make flat-timing``
+   * - R5
+     - The layout pictures showed the TopMetal1 straps over the cells.
+     - minor
+     - ``make pictures`` draws each level from its final database with
+       the straps hidden and the cells by class.
+     - pictures under ``runs/``

@@ -439,6 +439,22 @@ not extracted again. Each Liberty view is written in a session with only
 its own corner loaded, from those parasitics, and without the
 constraints' driving cell, which would otherwise be folded into every arc.
 
+The partition's Liberty views are written by the flow's abstract stage,
+which the top's own flow and sign-off read too. Each comes from the
+partition's own extraction with the capacitance scaled as sign-off scales
+it at that corner (1.12 times at slow, 0.88 times at fast). Because
+``write_timing_model`` leaves the 5% derates out of a view's checks, every
+input's setup check is measured again with the derates on. The hold checks
+are those that ``write_timing_model`` gives, and the output arcs are
+underated, since a session that reads the view derates them as any cell's.
+``make check-views`` compares view-based and flat timing of the top on
+every boundary class in every mode at slow and fast, and holds the views
+to within 0.1 ns of flat timing on paths between the top's registers and
+the partition. Paths from the top's ports are left out of that comparison,
+because the port budgets count from the register at the mean clock
+arrival, which is not the same register in the two sessions. The own flat
+timing check covers them.
+
 The functional views hold ``test_mode``, ``scan_en``, ``clk_test`` and the
 ``scan_in`` ports at 0 and give no scan arcs. The shift views give only the
 scan ports' arcs. Their ports are timed against the shift clocks, which
@@ -457,5 +473,5 @@ provide to read them.
 Known open items
 ----------------
 
-The block is not signed off. The open items and their figures are listed
-in the README.
+The weaknesses that remain in the signed-off release, and their figures,
+are listed in the README.

@@ -1,0 +1,114 @@
+Release 1.3
+===========
+
+Release 1.3 changes no RTL. It writes the partition's timing views at each
+corner's own parasitics with the derates in their setup checks, adds a
+check of those views against flat timing, reopens the top ECO's buffer
+move, traces every mutant survivor, counts the cells as placed and draws
+the layout pictures without the supply straps.
+
+Partition views
+---------------
+
+The abstract stage extracted the routed partition with the kit's nominal
+rules and wrote all three views from that one SPEF. Sign-off times the
+slow corner with 1.12 times that capacitance and the fast corner with 0.88
+times. The stage now scales the capacitance in the same way, and its slow
+SPEF is byte for byte the one that the partition's sign-off run extracts.
+
+That alone left the slow view 0.36 ns optimistic on input setup. A view
+written with and without the constraints' 5% derates came out identical,
+so ``write_timing_model`` leaves them out of the checks. The stage now
+measures every input's setup check again with the derates on, from an
+input delay of 0 and without the partition's uncertainty, and replaces
+the written values (219 checks at each corner). Derating the hold checks
+as well raised channel 3's pixel hold requirement: the top's hold repair
+put 54 delay cells in the north row before those ports, and global
+routing stopped in a development run::
+
+    Error: route.tcl, 165 global routing left 16 cells over capacity
+
+The hold checks therefore stay as ``write_timing_model`` writes them.
+
+``make check-views`` times the top through the views and flat, with both
+levels' netlists and the parasitics of the sign-off runs, in every mode at
+slow and fast. It compares the worst slack of each boundary class, and of
+every pin within 1.0 ns of failing, and allows the view 0.1 ns of
+optimism. It compares the partitions' mean register clock arrival from
+their clock pins with the view's insertion, to 0.05 ns. Paths from and to
+the top's ports are false in both sessions, because the port budgets count
+from the register at the mean clock arrival, which is not the same
+register when the partitions' registers are hidden. On release 1.2's
+layout (view optimism, worst over the modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nominal views, slow
+     - New views, slow
+     - Nominal views, fast
+     - New views, fast
+   * - input setup
+     - +0.533 ns, fails
+     - +0.075 ns
+     - +0.072 ns
+     - +0.026 ns
+   * - input hold
+     - +0.072 ns
+     - +0.065 ns
+     - +0.065 ns
+     - +0.048 ns
+   * - output setup
+     - +0.123 ns, fails
+     - +0.004 ns
+     - -0.055 ns
+     - +0.002 ns
+   * - output hold
+     - +0.046 ns
+     - +0.092 ns
+     - +0.061 ns
+     - +0.036 ns
+   * - insertion, view less flat
+     - -0.062 ns, fails
+     - -0.029 ns
+     - +0.010 ns
+     - -0.011 ns
+
+The output hold optimism grows with the scaled parasitics because a view
+has one clock-to-output arc, which the top derates by 0.95 for hold, while
+the partition's shortest output path is shorter than its longest.
+
+Top setup
+---------
+
+``flow/path_anatomy.tcl`` lists the worst paths of a routed database with
+their cell and wire delay, the spread of their cells and whether they
+cross the SRAM column. In release 1.2 the 20 worst functional paths at the
+slow corner were 16 from ``u_merge.record_peak[14]`` to the merge queue
+and four from ``u_merge.position[0]`` to the cut unit's header. The worst::
+
+    rank slack_ns end                              stages cell_ns wire_ns span_x_um manhattan_um crosses_column
+    1    0.080    u_merge.queue_entry[1][47]/D     30     7.259   0.109   861.7     2669.7       yes
+
+Its first 18 stages stand in the band between the two merge tables (x
+2,990 to 3,290 um). The select that they make is driven from x 3,448 um,
+just east of the SRAM column, and a chain of six buffers carries it 840 um
+west to the queue registers in the west logic column (1.13 ns). Eleven of
+the 20 paths cross the column. Wire delay as such is small; the long
+wires show up in the drivers' delays.
+
+The ECO had repaired the top by sizing and pin swaps alone since its
+buffer move stopped on RSZ-0074 (a three-pin net with no global-route
+tree). The antenna rounds that put diodes on nets ahead of the ECO now
+follow it, and with the buffer move back on a trial on the release 1.2
+route ran without RSZ-0074. The move then found no buffer to insert::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _27890_/Y
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_clock_ctrl.scan_enable$_DFF_P_/Q
+
+In release 1.2 the ECO's own timing read +0.185 ns and sign-off +0.080 ns,
+because the reroute and antenna rounds after the repair lengthen the merge
+nets, so the top's ECO now keeps 0.3 ns of setup in place of 0.15 ns.
+Moving the queue registers to one side of the column, or cloning the
+select's driver for each logic column, was not tried.
