@@ -624,7 +624,11 @@ report_worst_slack -max > $::env(FLOW_OUT)/4_cts_repair.rpt
 report_worst_slack -min >> $::env(FLOW_OUT)/4_cts_repair.rpt
 
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone
+source $::env(FLOW_DIR)/pixel_nets.tcl
+set pixel [pixel_nets]
+if {[llength $pixel]} { set_dont_touch $pixel }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+if {[llength $pixel]} { unset_dont_touch $pixel }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,6 +14,7 @@ unset_case_analysis [get_ports scan_en]
 set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
 if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/pixel_nets.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
@@ -59,7 +60,10 @@ if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
 }
 if {$hold < $margin} {
+  set pixel [pixel_nets]
+  if {[llength $pixel]} { set_dont_touch $pixel }
   repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+  if {[llength $pixel]} { unset_dont_touch $pixel }
 }
 
 # At the top, a fix that the functional repair cannot see. In the test

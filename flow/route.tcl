@@ -9,6 +9,7 @@ unset_case_analysis [get_ports scan_en]
 set scan_enable_q [get_pins -quiet {u_clock_ctrl.scan_enable$_DFF_P_/Q}]
 if {[llength $scan_enable_q]} { unset_case_analysis $scan_enable_q }
 source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/pixel_nets.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-$::env(FLOW_TOP_LAYER) -clock Metal2-$::env(FLOW_TOP_LAYER)
@@ -193,7 +194,10 @@ repair_timing -setup -setup_margin 0.3 -sequence unbuffer,sizeup,swap,buffer,clo
 # Hold is repaired with 0.15 ns to spare. The partition's SRAM data inputs
 # met hold by 0.05 ns here and missed by 0.05 ns in sign-off's slow corner,
 # where the SRAMs' hold time follows the extracted slews.
+set pixel [pixel_nets]
+if {[llength $pixel]} { set_dont_touch $pixel }
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
+if {[llength $pixel]} { unset_dont_touch $pixel }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -211,7 +215,10 @@ if {[llength $partitions]} {
 
 # the diodes and jumpers load the repaired hold paths again
 estimate_parasitics -global_routing
+set pixel [pixel_nets]
+if {[llength $pixel]} { set_dont_touch $pixel }
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
+if {[llength $pixel]} { unset_dont_touch $pixel }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
