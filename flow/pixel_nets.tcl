@@ -3,8 +3,10 @@
 # tree stage); the row has no room for delay cells. In a development run
 # the hold repair put 21 delay cells before channel 3's pixel ports at the
 # clock tree stage and more at global route, where the row could not be
-# legalized (DPL-0036). Those nets are kept out of hold repair, and sign-off
-# and flat timing judge their hold.
+# legalized (DPL-0036). The port nets and the nets into the partitions'
+# pixel pins are kept out of hold repair, and sign-off and flat timing judge
+# their hold. The valid and start-of-line branches to the capture control's
+# registers stay open to repair.
 proc pixel_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -14,7 +16,6 @@ proc pixel_nets {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^pixel_(port|branch)_} [$inst getName]]} { set pixel 1 }
       if {[[$inst getMaster] getName] eq "pcu_chan" && [regexp {^pix_} [[$iterm getMTerm] getName]]} { set pixel 1 }
     }
     if {$pixel} {
