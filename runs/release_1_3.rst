@@ -112,3 +112,29 @@ because the reroute and antenna rounds after the repair lengthen the merge
 nets, so the top's ECO now keeps 0.3 ns of setup in place of 0.15 ns.
 Moving the queue registers to one side of the column, or cloning the
 select's driver for each logic column, was not tried.
+
+Pixel inputs and the north row
+------------------------------
+
+With the new views the first development run of the top stopped after
+global route::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire14264
+
+Its hold repair at the clock tree stage had put 21 delay cells before
+channel 3's pixel ports (8 in release 1.2), where the north row has no
+room, and at global route channel 3's pixel inputs read -2.585 ns of setup
+with those cells in place. Channel 3's registers ended 0.258 ns ahead of
+the top's mean at the slow corner, against 0.318 ns in release 1.2, since
+its clock pin took two delay stages. After repair its pixel hold read
++0.054 ns at the fast corner, the same in a session with one corner and in
+the flow's session with two.
+
+The pixel inputs are meant to meet hold by the partitions' clock lead.
+The port nets and the nets into the partitions' pixel pins (528 nets) are
+now kept out of hold repair at the clock tree stage, at global route and in
+the ECO, and sign-off and flat timing judge their hold. A second run kept
+the valid and start-of-line branches out as well, and the capture
+control's ``valid_port`` registers, which those branches feed, then missed
+hold by 0.198 ns at global route, so the branches stay open to repair.

@@ -94,6 +94,7 @@ the results document gives every mode and corner.
 | `tb/` | self-checking testbenches |
 | `model/` | Python reference model, test scenes and the model's self-tests |
 | `tests/cases/` | case files written by `model/pcu_cases.py` (generated, committed) |
+| `tests/mutant_proofs/` | equivalence proofs of the mutants that no bench can observe |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `capture`) |
 | `flow/` | yosys and OpenROAD stages, OpenDB scripts, `flow.mk` |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -104,7 +105,8 @@ the results document gives every mode and corner.
 
 The project needs the tools installed on this machine: `signoff` (the
 project's sign-off command), yosys with read_slang, OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and pytest, and
+Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the mutant
+proofs), Python 3.11 with NumPy and pytest, and
 the IHP SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow platform under
 `$FLOW_HOME/platforms/ihp-sg13g2` (read in place, nothing copied).
 
@@ -126,21 +128,27 @@ The stages of each level can be run one by one, for example
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks (`scan-sim`, `scan-random`,
-`flat-timing`, `fourstate`, `check-physical`, `check-port-skew`); it
+`flat-timing`, `fourstate`, `check-physical`, `check-port-skew`,
+`check-views`, `mutant-proofs`); it
 succeeds only with SIGNOFF PASS at both levels and every check passing.
 `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`,
 and a later `signoff run signoff/NAME.toml --release` compares a release
 with them. After it, `make handoff` builds the views for the chip top (see
 the integration notes) into `build/handoff`, and `make results` writes the
 results document from the sign-off reports and the own checks.
+`make pictures` draws both levels from their final databases, and
+`make release-pictures` copies them under `runs/`.
 
 The project's own checks cover what the sign-off command does not measure:
 TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
 sign-off command runs), hold-buffer area, the supply taps of both levels,
 static IR in scan shift from a gate-level shift simulation, port-register
-skew across the levels, flat timing of both levels in sta, a scan shift
-simulation through every chain and a four-state simulation after reset.
-Each was seen to fail on a bad input. The SDC sets no clock-path slew
+skew across the levels, flat timing of both levels in sta, the partition's
+timing views against flat timing on every boundary class (`check-views`,
+0.1 ns, seen to fail on the nominal views of release 1.2), equivalence
+proofs of the mutants that no bench can observe (`mutant-proofs`), a scan
+shift simulation through every chain and a four-state simulation after
+reset. Each was seen to fail on a bad input. The SDC sets no clock-path slew
 limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
