@@ -138,3 +138,41 @@ the ECO, and sign-off and flat timing judge their hold. A second run kept
 the valid and start-of-line branches out as well, and the capture
 control's ``valid_port`` registers, which those branches feed, then missed
 hold by 0.198 ns at global route, so the branches stay open to repair.
+
+Top setup after the changes
+---------------------------
+
+In the release 1.3 build the ECO read -0.152 ns before repair and +0.282 ns
+after it (five cells resized, one pin swap, no buffer inserted, 22 hold
+buffers), and sign-off reads +0.179 ns (release 1.2: +0.185 ns and
++0.080 ns). The worst path now ends at ``u_merge.queue_entry[1][18]``
+(28 stages, 497 um across, not across the column), and the 20th worst
+reads +0.508 ns (release 1.2: +0.244 ns). Seven of the 20 worst cross the
+SRAM column (eleven in release 1.2). ``runs/top_paths.txt`` lists both
+builds' 20 worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func, slow
+     - Release 1.2
+     - Release 1.3
+   * - worst setup slack
+     - +0.080 ns
+     - +0.179 ns
+   * - 20th worst setup slack
+     - +0.244 ns
+     - +0.508 ns
+   * - ECO's own setup after repair
+     - +0.185 ns
+     - +0.282 ns
+   * - worst paths across the SRAM column
+     - 11 of 20
+     - 7 of 20
+   * - hold, fast, every mode
+     - +0.055 ns
+     - +0.074 ns
+
+Which change gained what cannot be told apart from this one build: the
+views changed the top's placement and tree, and the ECO's margin changed
+its repair.

@@ -334,3 +334,48 @@ partitions.
      - 0
      - 509,830 um2
      - `Top open items after release 1.0 <top_open_items.rst>`_
+   * - ``fenugreek_pcu``
+     - development run, views with derated setup and hold checks: stopped at global route
+     - 
+     - 
+     - 
+     - 16 gcells (north row over ``u_chan3``)
+     - 
+     - 
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``fenugreek_pcu``
+     - development run, views with derated setup checks: stopped at the global-route repair (DPL-0036)
+     - -2.285 ns at global route (``u_chan3/pix_data[26]``)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``fenugreek_pcu``
+     - development run, pixel nets and their branches kept out of hold repair: stopped by hand after global route
+     - +0.326 ns at global route
+     - 
+     - -0.198 ns at global route (``u_capture_ctrl.valid_port[2]``)
+     - 0
+     - 
+     - 
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``pcu_chan``
+     - release 1.3 build, recorded sign-off run: SIGNOFF PASS (27 passed)
+     - +0.527 ns
+     - 0
+     - +0.033 ns (fast, shift)
+     - 0
+     - 0
+     - 247,546 um2
+     - `Release 1.3 <release_1_3.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.3 build, recorded sign-off run: SIGNOFF PASS (29 passed)
+     - +0.179 ns
+     - 0
+     - +0.074 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 510,676 um2
+     - `Release 1.3 <release_1_3.rst>`_
