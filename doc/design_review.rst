@@ -380,7 +380,8 @@ Release 1.2 review
 
 The release 1.2 build was read as the chip's integrator would read it
 before accepting the hand-off. The findings below were fixed or traced in
-release 1.3, whose build figures are in the results document.
+release 1.3. The figures of its build (commit 5bf2311) are in the results
+document and the release 1.3 run record.
 
 .. list-table::
    :header-rows: 1
