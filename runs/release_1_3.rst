@@ -77,7 +77,18 @@ layout (view optimism, worst over the modes):
 
 The output hold optimism grows with the scaled parasitics because a view
 has one clock-to-output arc, which the top derates by 0.95 for hold, while
-the partition's shortest output path is shorter than its longest.
+the partition's shortest output path is shorter than its longest. A trial
+that wrote min arcs of the outputs (``min_delay_arc``) read the outputs'
+setup 0.10 ns better than flat, so it was dropped.
+
+On the release 1.3 build the check fails on one pin, and the failure is
+kept as a listed miss::
+
+    class output_hold func slow worst view 0.409 flat 0.373 (+0.036) pins 156 below 1.0 ns, most optimistic u_chan0/row_data[44] +0.101 FAIL
+
+Every other class, mode and corner passes: input setup within +0.051 ns,
+input hold within +0.050 ns, output setup within +0.004 ns, output hold at
+fast within +0.036 ns, and the insertion within 0.027 ns.
 
 Top setup
 ---------
