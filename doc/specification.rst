@@ -413,16 +413,16 @@ the top's core (synthesis of the frozen RTL):
 
 The plan put the design at about 77,000 cells as placed. Synthesis of the
 frozen RTL gives 12,609 cells in a partition and 18,887 at the top, 69,323
-in all with the partition counted four times, and the final databases hold
-17,010 and 28,936 standard cells, 96,976 in all (fill, antenna diodes,
-SRAMs and partitions left out). The design therefore holds about 97,000
-cells as placed, 26% above the plan. Logic and flip-flops are unchanged
-from synthesis. The growth is timing-repair buffers (13,149), tie cells
-(11,973, one for each tied pin, where synthesis shares one of each kind),
-the clock trees (3,612), hold buffers (1,742), port buffers (1,223) and the
-SRAM detours and band junctions (914), less 4,960 synthesis buffers that the
-floorplan removes. The results document gives the count by class for each
-build.
+in all with the partition counted four times. The release 1.3 build's
+final databases hold 17,010 and 28,915 standard cells, 96,955 in all
+(fill, antenna diodes, SRAMs and partitions left out), so the design holds
+about 97,000 cells as placed, 26% above the plan. Logic and flip-flops are
+unchanged from synthesis. The growth is 13,164 timing-repair buffers,
+11,973 tie cells (one for each tied pin, where synthesis shares one of
+each kind), 3,625 clock-tree cells, 1,689 hold buffers, 1,223 port buffers
+and 918 SRAM detours and band junctions, less 4,960 synthesis buffers that
+the floorplan removes. The results document gives the count by class for
+each build.
 
 At the starting utilization of 53% this is a core of 7.36 mm2, and on a
 5:1 die with the core 20.16 um and 18.90 um inside it a die of about

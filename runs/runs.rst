@@ -362,7 +362,7 @@ partitions.
      - 
      - `Release 1.3 <release_1_3.rst>`_
    * - ``pcu_chan``
-     - release 1.3 build, recorded sign-off run: SIGNOFF PASS (27 passed)
+     - release 1.3 build, recorded and release sign-off runs: SIGNOFF PASS (27 and 28 passed)
      - +0.527 ns
      - 0
      - +0.033 ns (fast, shift)
@@ -371,7 +371,7 @@ partitions.
      - 247,546 um2
      - `Release 1.3 <release_1_3.rst>`_
    * - ``fenugreek_pcu``
-     - release 1.3 build, recorded sign-off run: SIGNOFF PASS (29 passed)
+     - release 1.3 build, recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed); make check-views fails on one pin
      - +0.179 ns
      - 0
      - +0.074 ns (fast, shift and capture)
