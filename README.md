@@ -15,76 +15,91 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-Release 1.2. Both levels give **SIGNOFF PASS** in the sign-off command,
-and every own check passes.
+Release 1.3. Both levels give **SIGNOFF PASS** in the sign-off command.
+Every own check passes except `make check-views`, the new check of the
+partition's timing views against flat timing, which fails on one pin's
+output hold at the slow corner by 0.001 ns over its limit (see the
+weaknesses).
 
-The release 1.2 build is a clean checkout of commit 9a53195, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in 136 minutes on this
-machine, with other runs beside it. It ended with exit status 0: both levels SIGNOFF PASS and
-every own check passed. After it, `signoff run signoff/NAME.toml
---release` gave SIGNOFF PASS at both levels. The files of this commit are
-those of 9a53195 apart from the run records, the pending list and the
-documents. The die is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of
-the core utilized at synthesis.
+The release 1.3 build is a clean checkout of commit 5bf2311, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`. On this machine, with a
+development run of the top beside it for its first 40 minutes, the
+partition took 28 minutes to its views, the top 40 minutes to GDS, the
+partition's sign-off run 12 minutes and the top's 36 (its DRC 35), and the
+own checks 55 minutes, 169 minutes in all. It ended with exit status 2
+because of that one check. The 136 minutes given for release 1.2 were one
+such build with other runs beside it; a later clean build of release 1.2
+took 244 minutes. After the build, `signoff run signoff/NAME.toml
+--release` gave SIGNOFF PASS at both levels (28 and 30 checks passed), and
+`make handoff` built the views from it. The files of this commit are those
+of 5bf2311 apart from the run records, the documents, the pending list and
+the layout pictures. The die is
+6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of the core utilized at
+synthesis.
 
-The partition `pcu_chan` is **signed off**: in the release 1.2 build its
+The partition `pcu_chan` is **signed off**: in the release 1.3 build its
 recorded run gives SIGNOFF PASS with 27 checks passed, and its release
-run SIGNOFF PASS with 28, the own bench meeting the release bars (lines
-99.1%, branches 99.0%, mutants 90% and 100%). It meets setup by 0.527 ns
-and hold by 0.033 ns at every corner and mode, IR drop of 0.516% (VDD)
-and 0.542% (VSS) against 0.6% at the full-load workload's 43.0 mW, and is
-clean in DRC, LVS and antennas. Its final database, netlist and views are
-byte for byte those of releases 1.0 and 1.1.
+run SIGNOFF PASS with 28. It meets setup by
+0.527 ns and hold by 0.033 ns at every corner and mode, IR drop of 0.516%
+(VDD) and 0.542% (VSS) against 0.6% at the full-load workload's 43.0 mW,
+and is clean in DRC, LVS and antennas. Its bench has 12 runs, with 100% of
+lines and branches and 28 of 30 mutants caught (20 of 20 in control
+logic); the other two are proved equivalent at its ports in functional
+mode. Its final database and netlist are byte for byte those of releases
+1.0 to 1.2. Its timing views are new: each is written at its corner's own
+parasitics, with the 5% derates in its input setup checks.
 
-The top `fenugreek_pcu` is **signed off**: in the release 1.2 build its
+The top `fenugreek_pcu` is **signed off**: in the release 1.3 build its
 recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
-SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
-(0.656% and 0.705% against 1.0%), setup (+0.080 ns func, +1.407 ns shift
-and capture) and hold (+0.055 ns) in every mode and corner, equivalence,
-gate-level simulation and the outline goals. Its own checks pass too,
-among them flat timing of both levels and the static IR drop in scan
-shift (0.232% against 1.25% at 1.25 times; 1.716% in release 1.1), which
-the straps at the row ends of commit 9a53195 closed.
+SIGNOFF PASS with 30: DRC, LVS, antennas,
+electrical, clocks, IR drop (0.666% and 0.690% against 1.0%), setup
+(+0.179 ns func, +1.721 ns shift and capture) and hold (+0.074 ns) in
+every mode and corner, equivalence, gate-level simulation and the outline
+goals. Setup rose from +0.080 ns in release 1.2, with the new views and an
+ECO that keeps 0.3 ns of setup.
 
 ## Targets and results
 
-Figures are from the release 1.2 build (commit 9a53195): the sign-off
+Figures are from the release 1.3 build (commit 5bf2311): the sign-off
 command's recorded runs (`signoff run signoff/NAME.toml --record`), its
 release runs (`--release`, after the build) and the own checks that
 `make signoff` runs. `runs/signoff.csv` holds the recorded figures, and
-the results document gives every mode and corner.
+the results document gives every mode and corner and the cells by class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.3% of the core at synthesis | top, goals |
+| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 standard cells (4 x 17,010 + 28,915) and 20 SRAMs, 26% over the plan; 69,323 at synthesis | results document (cell count) |
 | `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns (capture, slow); +0.630 ns (func, slow) | partition |
-| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.132 ns (func, fast) | partition |
+| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.116 ns (func, fast) | partition |
 | IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
-| bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 11 of 11 runs, 99.1% / 99.0%, 90% and 100% | partition, `--release` |
-| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 17 of 17 runs, 99.4% / 99.2%, 86.7% and 90% | top, `--release` |
-| setup, top | slack 0 at 8.695 ns | +0.080 ns (func, slow); +1.407 ns (shift and capture, slow) | top |
-| hold, top | slack 0 | +0.055 ns (capture, fast); +0.074 ns (func and shift, fast) | top |
-| IR drop, top, functional | 1.0% | 0.656% VDD, 0.705% VSS (partitions by their Liberty power, an estimate) | top |
+| bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 12 of 12 runs, 100% / 100%, 93.3% and 100% | partition, `--release` |
+| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 12 runs, 99.4% / 99.2%, 86.7% and 95% | top, `--release` |
+| mutant survivors | a test, or a proof where no port can differ | 2 caught by new runs, 5 proved equivalent in functional mode, 2 open (top 10 and 17) | `make mutant-proofs`: 5 proofs pass, 5 controls fail as required |
+| setup, top | slack 0 at 8.695 ns | +0.179 ns (func, slow); +1.721 ns (shift and capture, slow) | top |
+| hold, top | slack 0 | +0.074 ns (shift and capture, fast); +0.110 ns (func, fast) | top |
+| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS (partitions by their Liberty power, an estimate) | top |
 | DRC, LVS, antennas, top | clean | clean (0 nets over the antenna ratio) | top |
-| electrical, top | every switching port buffered; Liberty limits | 264 pixel ports buffered in the north row; no slew, capacitance or fanout miss | top |
-| clock-pin slew, top | 150 ps at typical | 91.8 ps worst | top |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.385 ns (func, slow) | top |
+| electrical, top | every switching port buffered; Liberty limits | no slew, capacitance or fanout miss | top |
+| clock-pin slew, top | 150 ps at typical | 90.7 ps worst | top |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | top |
+| partition views against flat timing | 0.1 ns of optimism per boundary class and pin, 0.05 ns on insertion | **fails** on one pin: output hold of `u_chan0/row_data[44]` at slow reads 0.101 ns better through the view (class worst +0.036 ns). Passes everywhere else: input setup +0.051 ns, input hold +0.050 ns, output setup +0.004 ns, output hold +0.036 ns at fast, insertion within 0.027 ns | `make check-views` |
 | throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
-| gate-level runs | all pass | 22 of 22 partition, 24 of 24 top | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.21% top | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.232% VDD, 0.295% VSS top (release 1.1: 1.716% VDD) | `make check-ir-shift` |
+| gate-level runs | all pass | 24 of 24 partition, 24 of 24 top | both |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.246% VDD, 0.284% VSS top | `make check-ir-shift` |
 | TopMetal2 | none drawn | none in either GDS | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
 | scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
 | divider from every state | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles | `make scan-random` |
 | four-state after reset | no X at outputs and registers | passes | `make fourstate` |
-| flat timing | slack 0 | every mode and corner met: setup +0.080 ns (func, slow), hold +0.054 ns (capture, fast) | `make flat-timing`, `runs/flat_timing_release.txt` |
-| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.482 ns, func, slow) | `make check-port-skew` |
+| flat timing | slack 0 | every mode and corner met: setup +0.179 ns (func, slow), hold +0.074 ns (shift and capture, fast) | `make flat-timing` |
+| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.483 ns, func, slow) | `make check-port-skew` |
 | shift-group share | 25% per edge | at most 23.0% | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
-`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.2 build.
+`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.3 build.
 
 ## Layout of the repository
 
@@ -153,36 +168,49 @@ limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row: in the release 1.2 build nothing that the
-sign-off command or an own check judges fails. The items below are
-weaknesses, named so that they are not mistaken for margins.
+`signoff/pending` holds one row, the own check `check-views`, which the
+sign-off command does not read. The items below are weaknesses, named so
+that they are not mistaken for margins.
 
-- Top setup margin. The top meets setup by +0.080 ns (func, slow, inside
-  the merge unit) in the sign-off command and in flat timing; the ECO
-  repairs towards 0.15 ns and stops there with sizing alone. Release 1.1
-  read +0.141 ns on a layout without the straps at the row ends, whose
-  via stacks moved some routes.
-- The partitions' timing views are written on nominal parasitics, while
-  sign-off times the slow corner with 1.12 times the capacitance. Against
-  flat timing, the slow view's scan_en setup arc was about 0.3 ns short;
-  a view written on scaled parasitics raised the arc by 0.095 ns (a trial,
-  not in this release). Flat timing, which covers the gap, meets every
-  mode and corner (setup +0.080 ns or more, hold +0.054 ns or more).
+- Partition views, a listed miss. A view has one clock-to-output arc,
+  from the longest path, which the top derates by 0.95 for hold, so output
+  hold reads better through the views than flat: by 0.101 ns on
+  `u_chan0/row_data[44]` at the slow corner in the release 1.3 build
+  (flat hold slack 0.373 ns or more on that class), which fails
+  `make check-views` against its 0.1 ns limit, and by 0.036 ns at the fast
+  corner. On release 1.2's layout the same views read 0.092 ns. Writing
+  min arcs of the outputs was tried and dropped, because the timer then
+  read the outputs' setup 0.10 ns better than flat. The views' hold checks are left without the 5%
+  derates (derated, they put delay cells into the north row and global
+  routing overflowed), and read up to 0.05 ns better than flat at the fast
+  corner. Paths from the top's ports are not compared, since the port
+  budgets count from a register that differs between the two sessions;
+  flat timing covers them.
+- Pixel input hold. The nets from the pixel ports into the partitions are
+  kept out of the flow's hold repair, since the north row has no room for
+  delay cells; their hold rests on the partitions' clock lead and is
+  judged by sign-off (+0.074 ns or more at the fast corner in every mode)
+  and by flat timing.
+- Top setup. The worst paths run from the merge unit's compare logic in
+  the band between the merge tables to queue registers in both logic
+  columns, 7 of the 20 worst across the SRAM column. Moving those
+  registers to one side, or a copy of the select driver for each column,
+  was not tried. The ECO's buffer move runs again but found no buffer to
+  insert.
 - The partition keeps one run of VDD rails fed from one side for 26.6 um
   (beside its SRAMs), beyond the 23.2 um to which the top's straps at the
-  row ends now hold every rail of the top; a strap there has no room
-  beside the other net's 15 um strap. Its IR passes in both modes (0.516%
-  functional, 0.181% in shift at 1.25 times).
+  row ends hold every rail of the top; a strap there has no room beside
+  the other net's 15 um strap. Its IR passes in both modes.
 - The outer channels' bus pipeline registers are placed by the
   timing-driven placer, not held to the plan's regions (see the
   specification); setup is met.
-- Mutant survivors at the partition (3 of 30): a pointer value reachable
-  only from a start without a sol word, which the specification leaves
-  undefined, and two SRAM read-enable changes whose port traces are
-  identical. At the top, 4 of 30 mutants survive: the extra row read on
-  one bank, the scan-enable hold on one merge-table write enable, and two
-  partition resets (one channel's reset synchronizer stage and one
-  partition's high-pass reset), which the top's run signal makes redundant;
-  and 2 of 20 control mutants: one partition's start and one pixel
-  input's configuration enable, each held at 1. Their causes were not
-  traced further.
+- Mutants. Two top survivors stay open: channel 1's reset synchronizer
+  stage stuck at 1 (by reasoning the channel clears itself within two
+  cycles, not proved) and the merge table's write enable in shift (it
+  shows only when a capture runs on across a shift without a reset, which
+  the specification does not define). Five other survivors are proved
+  equivalent at the ports in functional mode only: the proofs do not
+  cover scan shift.
+- The bench cannot observe the SRAMs' pins (the sign-off command's design
+  check rejects a checker bound to the kit macro), so the SRAM access
+  schedule is shown by the proofs and not by a bench run.
