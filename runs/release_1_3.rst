@@ -187,3 +187,29 @@ builds' 20 worst paths.
 Which change gained what cannot be told apart from this one build: the
 views changed the top's placement and tree, and the ECO's margin changed
 its repair.
+
+Release build
+-------------
+
+A clean checkout of commit 5bf2311, ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``, 169 minutes beside a development run of the top
+for its first 40 minutes, exit status 2::
+
+    SIGNOFF PASS pcu_chan: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS fenugreek_pcu: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    mutant proofs: 10 of 10 as required
+    make: *** [Makefile:106: signoff] Error 1
+
+The one own check that failed is ``check-views`` (above). The release runs
+after the build::
+
+    SIGNOFF PASS pcu_chan: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fenugreek_pcu: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The partition's final database is byte for byte that of release 1.2, and
+the top's is byte for byte that of the last development run. Every other
+own check passed: scan shift (88,354 bits), the divider from every state,
+four-state, flat timing (setup +0.179 ns, hold +0.074 ns), TopMetal2, taps,
+hold buffers (1.06% and 3.03%), shift IR (0.181%/0.199% and
+0.246%/0.284% at 1.25 times) and port skew (worst 0.483 ns, func, slow).
+``make handoff`` then built every view from the build in one minute.
