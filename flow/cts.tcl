@@ -46,9 +46,14 @@ if {$top_level} {
   }
 }
 
-# the kit's fanout limit of 8 binds the tree's leaves too
+# The kit's fanout limit of 8 binds the tree's leaves too. The builder's own
+# choice was sg13g2_buf_16 throughout, three sinks to a buffer, and the tree
+# took a quarter of the partition's power; leaves of sg13g2_buf_2 under a
+# trunk of sg13g2_buf_4 carry the same sinks for a third of it. Dummy loads
+# are left out, since they only add capacitance to balance the leaves.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
 # The tree builder clusters sinks without regard to the SRAM stacks, so some
 # buffers sit across a stack from their loads. A buffer that drives only
@@ -158,10 +163,11 @@ puts "moved $rehung registers from trunk nets to leaf nets"
 # level ahead of the rest, up to 0.6 ns early within one tree. Each trunk
 # net's registers get leaf buffers of their own, eight at most, at their
 # centre. The groups are formed by distance: the register furthest west (then
-# south) that is left opens a group and takes its seven nearest. Groups of
-# eight in the net's own order spanned up to 1.1 mm in the release build,
-# and the far register's clock pin saw 154 ps of slew at typical.
-proc nearest_groups {iterms size} {
+# south) that is left opens a group and takes its seven nearest within
+# 120 um. Groups of eight in the net's own order spanned up to 1.1 mm in the
+# release build, and the far register's clock pin saw 154 ps of slew at
+# typical; without the span a sg13g2_buf_4 leaf saw 222 ps.
+proc nearest_groups {iterms size span} {
   set left {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
@@ -179,16 +185,21 @@ proc nearest_groups {iterms size} {
     }
     set ranked [lsort -integer -index 0 $ranked]
     set group {}
-    foreach item [lrange $ranked 0 [expr {$size - 1}]] {
-      lappend group [lindex $item 1 2]
+    set rest {}
+    foreach item $ranked {
+      if {[llength $group] < $size && [lindex $item 0] <= $span} {
+        lappend group [lindex $item 1 2]
+      } else {
+        lappend rest [lindex $item 1]
+      }
     }
     lappend groups $group
-    set left [lmap item [lrange $ranked $size end] {lindex $item 1}]
+    set left $rest
   }
   return $groups
 }
 if {$top_level} {
-  set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
   foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -205,7 +216,7 @@ if {$top_level} {
         lappend registers $iterm
       }
     }
-    foreach group [nearest_groups $registers 8] {
+    foreach group [nearest_groups $registers 8 [ord::microns_to_dbu 120.0]] {
       set x 0
       set y 0
       foreach iterm $group {
@@ -240,6 +251,32 @@ estimate_parasitics -placement
 
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# A small leaf over spread registers gives a slow edge (the ring group's
+# leaves reached 200 ps at typical). Each tree buffer whose sinks see more
+# than 0.15 ns at the slow corner, about 0.1 ns at typical, takes the next
+# size, before the arrivals below are balanced.
+set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || ![dict exists $next_size $master]} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > 0.15} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr resized
+    }
+  }
+  puts "slew pass $pass: resized $resized tree buffers"
+  if {!$resized} break
+  estimate_parasitics -placement
 }
 
 # mean arrival at the registers below a net, through the tree's buffers
@@ -407,17 +444,82 @@ if {$top_level} {
   set source [open $insertion_file]
   set insertion [string trim [read $source]]
   close $source
+  estimate_parasitics -placement
   set top_means {}
   foreach root $group_roots {
     lappend top_means [mean [register_arrivals $root]]
   }
   set top_mean [mean $top_means]
+  set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pcu_chan"} continue
     set pin [$inst findITerm clk]
     set before [expr {[arrival [$inst getName]/clk] + $insertion}]
-    set stages [expr {int(round(($top_mean - $partition_lead_ns - $before) / $stage_ns))}]
+    set target [expr {$top_mean - $partition_lead_ns}]
+    set stages [expr {int(round(($target - $before) / $stage_ns))}]
     set box [$pin getBBox]
+
+    # A pin that the tree reaches too late for its lead gets a buffer of its
+    # own, fed from the buffer of its tree, or of its group's delay chain,
+    # that brings its registers latest but not after the lead. The wire to a
+    # far buffer is slower than any simple estimate, so each one is tried
+    # with the placement's parasitics.
+    if {$stages < 0} {
+      set name "[$inst getName]_clock_feed"
+      set feed_net [odb::dbNet_create $block "${name}_net"]
+      $feed_net setSigType CLOCK
+      set feed [odb::dbInst_create $block $feed_master $name]
+      $feed setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 15.0]}]
+      $feed setPlacementStatus PLACED
+      set old_net [$pin getNet]
+      $pin disconnect
+      $pin connect $feed_net
+      [$feed findITerm X] connect $feed_net
+      global_connect
+      set ancestors {}
+      set net $old_net
+      while {[set parent [driver_of $net]] ne "" && [regexp {^(clkbuf|delaybuf|group_delay_|wire)} [$parent getName]]} {
+        lappend ancestors $parent
+        set net [[$parent findITerm A] getNet]
+      }
+      set candidates [list $old_net]
+      foreach ancestor $ancestors {
+        lappend candidates [[$ancestor findITerm X] getNet]
+      }
+      if {[llength $ancestors]} {
+        lappend candidates [[[lindex $ancestors end] findITerm A] getNet]
+      }
+      set best_net ""
+      set best_after -1e9
+      set earliest_net $old_net
+      set earliest 1e9
+      foreach net $candidates {
+        if {$net ne $old_net && [llength [$net getITerms]] > 8} continue
+        set input [$feed findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        estimate_parasitics -placement
+        set after [expr {[arrival [$inst getName]/clk] + $insertion}]
+        if {$after <= $target + 0.02 && $after > $best_after} {
+          set best_net $net
+          set best_after $after
+        }
+        if {$after < $earliest} {
+          set earliest_net $net
+          set earliest $after
+        }
+      }
+      if {$best_net eq ""} {
+        set best_net $earliest_net
+      }
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect $best_net
+      estimate_parasitics -placement
+      puts [format "%s clock fed from %s, registers at %.3f ns" [$inst getName] [$best_net getName] \
+        [expr {[arrival [$inst getName]/clk] + $insertion}]]
+      set stages [expr {max(0, int(round(($target - [arrival [$inst getName]/clk] - $insertion) / $stage_ns)))}]
+    }
+    set last ""
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set name "[$inst getName]_clock_delay_$stage"
       set net [odb::dbNet_create $block "${name}_net"]
@@ -429,8 +531,25 @@ if {$top_level} {
       $pin disconnect
       $pin connect $net
       [$cell findITerm X] connect $net
+      set last $cell
     }
     global_connect
+
+    # the stage next to the pin takes the size that brings the registers
+    # nearest the lead, in steps finer than a whole stage
+    if {$last ne ""} {
+      set best_master ""
+      set best_error 1e9
+      foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        $last swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([arrival [$inst getName]/clk] + $insertion - $target)}]
+        if {$error < $best_error} {
+          set best_master $size
+          set best_error $error
+        }
+      }
+      $last swapMaster [[ord::get_db] findMaster $best_master]
+    }
     puts [format "%s registers at %.3f ns against the top's %.3f ns, %d stages, %.3f ns after them" \
       [$inst getName] $before $top_mean $stages [expr {[arrival [$inst getName]/clk] + $insertion}]]
   }

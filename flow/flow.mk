@@ -104,7 +104,7 @@ $($(1)_OUT)/2_2_pdn.odb: $($(1)_OUT)/2_2_pdn.inputs
 	$(call level_env,$(1)) $(OPENROAD) flow/pdn.tcl > $($(1)_OUT)/2_2_pdn.log 2>&1 || (tail -20 $($(1)_OUT)/2_2_pdn.log; exit 1)
 	$(OPENROAD) -python flow/join_straps.py $($(1)_OUT)/2_2_pdn.odb >> $($(1)_OUT)/2_2_pdn.log 2>&1 || (tail -20 $($(1)_OUT)/2_2_pdn.log; exit 1)
 
-$($(1)_OUT)/3_place.inputs: flow/setup.tcl flow/place.tcl flow/band_repeaters.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_OUT)/2_2_pdn.odb FORCE
+$($(1)_OUT)/3_place.inputs: flow/setup.tcl flow/place.tcl flow/share_ties.tcl flow/band_repeaters.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_OUT)/2_2_pdn.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/3_place.odb: $($(1)_OUT)/3_place.inputs
 	$(call level_env,$(1)) $(OPENROAD) flow/place.tcl > $($(1)_OUT)/3_place.log 2>&1 || (tail -20 $($(1)_OUT)/3_place.log; exit 1)

@@ -147,6 +147,14 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max >> $::env(FLOW_OUT)/3_place_repair.rpt
 
+# Ties are shared once the repairs are done: a tie removed ahead of
+# repair_design, after the timing-driven placement, left the resizer a
+# stale driver and it crashed.
+source $::env(FLOW_DIR)/share_ties.tcl
+share_ties 40.0 8
+detailed_placement
+check_placement -verbose
+
 # every supply pin on its net, and each net a connected grid
 global_connect
 if {[open_supply_pins]} {

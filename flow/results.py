@@ -58,7 +58,7 @@ TAP_TYPES = {"CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 BUFFER_NAMES = (
     (r"_\d+_|.*\$.*", "synth_buffer"),
     (r"hold\d+|sync_hold_\d+", "hold"),
-    (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|sram_clock_.+|port_clock_\d+", "clock"),
+    (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|.+_clock_feed|sram_clock_.+|port_clock_\d+", "clock"),
     (r"input\d+|output\d+|input_\w+|output_\w+|port_buffer_.+|pixel_port_\d+|pixel_branch_\d+", "port"),
     (r"detour_\d+|band_junction_\d+", "detour"),
     (r"(wire|place|fanout|load_slew|max_length|rebuffer|split|clone)\d+", "repair"),
@@ -437,9 +437,10 @@ def chip_counts(partition, top):
 GROWTH = {
     "repair": "The resizer adds {chip} timing-repair buffers ({partition}, {top}) in its repair of slew, capacitance, "
               "fanout, wire length and setup after placement, clock-tree synthesis and routing.",
-    "tie": "Tie cells add {chip} ({partition}, {top}) because the floorplan gives every tied pin a tie cell of its own, "
-           "where synthesis left one of each kind. Most tied pins are the resets of flip-flops that have none and the "
-           "SRAMs' mask and test inputs.",
+    "tie": "Tie cells add {chip} ({partition}, {top}). The floorplan gives every tied pin a tie cell of its own, "
+           "where synthesis left one of each kind, and after placement the ties of one kind within 40 um share a cell, "
+           "eight pins at most. Most tied pins are the resets of flip-flops that have none and the SRAMs' mask and "
+           "test inputs.",
     "clock": "The clock trees add {chip} buffers and inverters ({partition}, {top}), the builder's dummy loads and the "
              "flow's own delay, trunk and SRAM clock buffers included.",
     "hold": "Hold repair after clock-tree synthesis and routing adds {chip} delay cells ({partition}, {top}), those at "

@@ -59,9 +59,9 @@ if {$diodes} {
 # beyond the stack's open end, so that its route runs round the stack. The
 # SRAMs' own pins lie just inside their facing edges, and clock nets (the
 # tree builder's and the hold buffers' alike) are treated the same way, with
-# a clock buffer.
+# a buffer of the tree's trunk size.
 set buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set margin [ord::microns_to_dbu 12.0]
 set edge [ord::microns_to_dbu 5.0]
 set detours 0
@@ -154,6 +154,11 @@ proc markers {path} {
   return $count
 }
 
+# Clock nets keep the default rule. In the partition their coupling is
+# 3.8 pF of 8.2 pF of clock wire, about 0.6 mW at the workload, so double
+# spacing could save some 0.25 mW; on every clock net it left global
+# routing one cell over capacity beside the SRAM stacks.
+
 # the map is drawn before the stage stops on overflow; an old report would be
 # read as this run's, since the router writes none without overflow
 file delete -force $reports/5_1_congestion.rpt
@@ -180,6 +185,20 @@ if {[llength $partitions]} {
   band_junctions
   set held_ports [get_ports {test_mode scan_in[*]}]
   unset_case_analysis $held_ports
+
+  # The detailed router's detours round the SRAMs put 74 fF on a merge
+  # table output that global routing estimated under its target (64 fF
+  # less the margin), so the SRAM outputs are repaired to half their limit.
+  set sram_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend sram_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set_max_capacitance 0.032 [get_pins $sram_outputs]
   repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500
   set_case_analysis 0 $held_ports
 } else {
