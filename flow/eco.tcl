@@ -90,6 +90,42 @@ if {[llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]} {
   puts "eco: $delayed registers of the configuration crossing delayed"
 }
 
+# In the test modes a partition chain's first register takes its scan input
+# from the port, whose budget counts from the mean clock arrival, while the
+# functional constraints hold scan_in still, so no repair of the flow sees
+# that link. With the release 1.4 tree the register of scan_in[1] is
+# clocked late and missed hold by 0.023 ns in capture mode at sign-off.
+# Every register that a scan input reaches gets a delay cell at its scan
+# data pin; the shift period leaves it over 20 ns of setup.
+if {!$top_level} {
+  set block [ord::get_db_block]
+  set delayed 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lassign [$inst getLocation] x y
+          insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$inst getName]/SCD"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name "scan_hold_$delayed" -net_name "scan_hold_net_$delayed"
+          incr delayed
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $delayed scan inputs delayed"
+}
+
 # only new and resized cells move
 set block [ord::get_db_block]
 set locked {}
