@@ -126,6 +126,34 @@ if {!$top_level} {
   puts "eco: $delayed scan inputs delayed"
 }
 
+# SRAM outputs on their extracted load. A merge table output whose register
+# sits 250 um along the stack read 64.1 fF at sign-off against its 64 fF
+# limit, where global routing had estimated it under half that. Each SRAM
+# output net over 80% of the limit gets a buffer beside its pin.
+if {$top_level} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [get_nets -of_objects [get_pins $pin]]
+      sta::with_output_to_variable text [list report_net -digits 4 [get_full_name $net]]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+        error "no capacitance for $pin"
+      }
+      if {$load <= 0.8 * 0.064} continue
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name "sram_output_$buffered" -net_name "sram_output_net_$buffered"
+      incr buffered
+    }
+  }
+  puts "eco: $buffered SRAM outputs buffered"
+}
+
 # only new and resized cells move
 set block [ord::get_db_block]
 set locked {}
