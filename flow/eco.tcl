@@ -140,8 +140,11 @@ if {$top_level} {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [get_nets -of_objects [get_pins $pin]]
       sta::with_output_to_variable text [list report_net -digits 4 [get_full_name $net]]
-      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+      if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> load - high]} {
         error "no capacitance for $pin"
+      }
+      if {$high ne ""} {
+        set load $high
       }
       if {$load <= 0.8 * 0.064} continue
       set box [$iterm getBBox]
