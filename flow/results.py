@@ -61,7 +61,7 @@ BUFFER_NAMES = (
     (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|.+_clock_feed|sram_clock_.+|port_clock_\d+", "clock"),
     (r"input\d+|output\d+|input_\w+|output_\w+|port_buffer_.+|pixel_port_\d+|pixel_branch_\d+", "port"),
     (r"detour_\d+|band_junction_\d+", "detour"),
-    (r"(wire|place|fanout|load_slew|max_length|rebuffer|split|clone)\d+", "repair"),
+    (r"(wire|place|fanout|load_slew|max_length|max_cap|rebuffer|split|clone|sram_output_)\d+", "repair"),
 )
 
 
@@ -441,8 +441,8 @@ GROWTH = {
            "where synthesis left one of each kind, and after placement the ties of one kind within 40 um share a cell, "
            "eight pins at most. Most tied pins are the resets of flip-flops that have none and the SRAMs' mask and "
            "test inputs.",
-    "clock": "The clock trees add {chip} buffers and inverters ({partition}, {top}), the builder's dummy loads and the "
-             "flow's own delay, trunk and SRAM clock buffers included.",
+    "clock": "The clock trees add {chip} buffers and inverters ({partition}, {top}), the flow's own delay, feed, trunk "
+             "and SRAM clock buffers included.",
     "hold": "Hold repair after clock-tree synthesis and routing adds {chip} delay cells ({partition}, {top}), those at "
             "the top's configuration crossing included.",
     "port": "The port buffers of both levels add {chip} ({partition}, {top}).",
@@ -473,6 +473,28 @@ def growth_text(partition, top, chip):
         text += (f"Combinational logic and flip-flops keep their counts, and scan insertion turns {change('scan')[0]:,} "
                  "plain flip-flops into scan flip-flops.")
     return text.strip()
+
+
+# release 1.3's figures at the workload, from its recorded sign-off runs
+POWER_BEFORE = {
+    "pcu_chan": {"clock": 10.625, "sequential": 8.656, "combinational": 6.022, "macro": 17.713, "total": 43.016},
+    "fenugreek_pcu": {"clock": 28.062, "sequential": 15.410, "combinational": 2.856, "macro": 180.632,
+                      "total": 226.960},
+}
+POWER_GROUPS = (("clock", "clock network"), ("sequential", "registers"), ("combinational", "combinational"),
+                ("macro", "SRAMs and partitions"), ("total", "total"))
+
+
+def power_rows(reports, runs):
+    rows = []
+    for level in ("pcu_chan", "fenugreek_pcu"):
+        for key, label in POWER_GROUPS:
+            name = "power_mw" if key == "total" else f"{key}_power_mw"
+            value = reports[level].figure(name)
+            before = POWER_BEFORE[level][key]
+            rows.append([f"``{level}``", label, f"{before:.3f} mW", f"{value:.3f} mW",
+                         f"{100.0 * (value - before) / before:+.1f}%", runs[level]])
+    return rows
 
 
 def main():
@@ -509,6 +531,7 @@ def main():
         edges = edge_rows(args.top_chains, args.partition_chains, "G")
         holds = hold_rows(args.physical, "F")
         slews = slew_rows(reports["pcu_chan"], "A") + slew_rows(reports["fenugreek_pcu"], "B")
+        power = power_rows(reports, runs)
         partition = level_counts(args.chan_dir, "pcu_chan")
         top = level_counts(args.top_dir, "fenugreek_pcu")
         chip = [chip_counts(partition[stage], top[stage]) for stage in range(2)]
@@ -541,6 +564,11 @@ def main():
                     holds, ["Level", "Buffers", "Area", "Cell area", "Share", "Limit", "Verdict", "Run"])
     text += section("Clock slew", "Worst clock-pin slew at the typical corner.",
                     slews, ["Level", "Worst", "Limit", "Result", "Run", "Basis"])
+    text += section("Power",
+                    "The sign-off command's power at the typical corner with the workload's activity, by group, "
+                    "against release 1.3's recorded runs. The top counts each partition at the partition's own "
+                    "figure, among its macros.",
+                    power, ["Level", "Group", "Release 1.3", "This build", "Change", "Run"])
     text += section("Cell count",
                     "Instances of each level by class, in the synthesized netlist and in the final database. The chip "
                     f"columns count the partition {NUMBERS.get(top[1]['partition'], top[1]['partition'])} times. "
