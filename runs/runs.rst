@@ -379,3 +379,57 @@ partitions.
      - 0
      - 510,676 um2
      - `Release 1.3 <release_1_3.rst>`_
+   * - ``pcu_chan``
+     - development run of the new clock tree and shared ties, sign-off power check only: 35.99 mW
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``fenugreek_pcu``
+     - development run on those views, sign-off slack, clocks, electrical and power: one SRAM output at 74 fF (limit 64 fF), own power 39.10 mW
+     - +0.240 ns
+     - 0
+     - +0.075 ns
+     - 0
+     - 
+     - 
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``pcu_chan``
+     - release 1.4 build, first sign-off run: hold -0.023 ns in capture mode from ``scan_in[1]``; stopped
+     - 
+     - 
+     - -0.023 ns (capture, slow)
+     - 0
+     - 
+     - 
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.4 build, first sign-off run: SRAM output 64.1 fF against 64 fF; stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``pcu_chan``
+     - release 1.4 build, recorded and release sign-off runs: SIGNOFF PASS (27 and 28 passed)
+     - +0.632 ns
+     - 0
+     - +0.109 ns (fast, func and capture)
+     - 0
+     - 0
+     - 220,217 um2
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.4 build, recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed); make check-port-skew and make check-views fail
+     - +0.270 ns
+     - 0
+     - +0.075 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 457,691 um2
+     - `Release 1.4 <release_1_4.rst>`_
