@@ -440,3 +440,109 @@ document and the release 1.3 run record.
      - ``make pictures`` draws each level from its final database with
        the straps hidden and the cells by class.
      - pictures under ``runs/``
+
+Release 1.3 power review
+------------------------
+
+Release 1.3's power at the full-load workload was measured by group, unit,
+clock level, register load and SRAM access before any change (the power
+record of release 1.3, lines M1 to M8). The findings below were fixed,
+tried or traced in release 1.4, whose figures are in the results document
+and the release 1.4 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Both clock trees were built of ``sg13g2_buf_16`` with dummy loads,
+       about three sinks a cell: 10.6 mW of the partition's 43.0 mW and
+       28.1 mW of the top's own power (M1, M2).
+     - serious
+     - ``sg13g2_buf_2`` leaves under a ``sg13g2_buf_4`` trunk without
+       dummy loads, tree buffers stepped up where a sink sees over 0.15 ns
+       at the slow corner, and partition pins fed early where the tree
+       reaches them late, with the last stage sized to the lead.
+     - sign-off power and clocks (clock-pin slew), ``make power-record``,
+       ``make check-port-skew``, ``make flat-timing``
+   * - P2
+     - The clock nets had no non-default rule, and its worth was not
+       known.
+     - minor
+     - Measured (M3): 3.8 pF of coupling, about 0.6 mW in the partition.
+       A double-spacing rule on every clock net overflowed the partition's
+       global route, so the clock nets keep the default rule.
+     - the release 1.4 run record (routing trial)
+   * - P3
+     - No register group was gated, and the top's largest groups load in
+       under 2% of cycles (M5).
+     - moderate
+     - Seven top groups gated on the branch ``clock-gates`` (enable in
+       place of the hold multiplexer, test enable from ``test_mode``, the
+       flow tracing clocks through the gates). Not released: the top's
+       drawn mutants fall to 25 of 30 there. Open.
+     - ``make bench`` and ``make mutant-proofs`` on the branch; no layout
+       of the gated RTL
+   * - P3a
+     - A gate's enable must replace its group's hold multiplexer, and only
+       where an enable stuck on or off changes a port.
+     - moderate
+     - On the branch each enable is the group's old load condition. Stuck
+       enables were simulated for five groups; four configuration and
+       status groups stuck on are not seen by the testbench.
+     - bench runs on patched copies (branch record); open
+   * - P3b
+     - Every gate must be open in shift and capture, so each chain shifts
+       on its own group's edge and a gated register loads on every capture
+       edge.
+     - moderate
+     - Test enable from ``test_mode`` on the branch, and the
+       specification there says so.
+     - ``make scan-sim`` not yet run on gated RTL; open
+   * - P3c
+     - A gate's enable is checked at the gate's clock pin, earlier than
+       its registers by the tree below it.
+     - moderate
+     - The branch's clock-tree stage reports each gate's enable slack
+       beside that insertion and hangs the gate so that its registers meet
+       their group's mean.
+     - not run on a layout; open
+   * - P3d
+     - Stitching, its check, the group means, the SRAM and partition leads
+       and the port-register rehang follow clocks back from registers.
+     - moderate
+     - On the branch, stitching traces from GCLK to CLK and the
+       clock-tree stage counts gated registers in their group's mean.
+     - not run on a layout; open
+   * - P3e
+     - The ports' behaviour must not change.
+     - serious
+     - The locked testbenches pass unchanged on the branch.
+     - ``make bench`` on the branch (gate-level and equivalence checks not
+       run)
+   * - P3f
+     - New mutants land in the rewritten enables.
+     - serious
+     - Drawn score 26 to 25 of 30 (bar 26), control 19 of 20: mutant 22,
+       an inverted gate clock, is equivalent but unproved.
+     - ``make bench`` on the branch; open
+   * - P4
+     - SRAM selections against the accesses that the function needs were
+       not counted, and no bench can see an idle selection.
+     - moderate
+     - Counted (M6): every selection carries a needed access, so none was
+       removed.
+     - ``make workload-record``
+   * - P5
+     - One tie cell per tied pin (M7), and 944 partition repair buffers
+       on nets split only for length (M8).
+     - minor
+     - Ties of one kind within 40 um share a cell, eight pins at most. The
+       length limit stays: three repairs at the cause left capacitance
+       misses on the read-data registers or did not route.
+     - the cell-count table of the results document, sign-off electrical

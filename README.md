@@ -15,91 +15,99 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-Release 1.3. Both levels give **SIGNOFF PASS** in the sign-off command.
-Every own check passes except `make check-views`, the new check of the
-partition's timing views against flat timing, which fails on one pin's
-output hold at the slow corner by 0.001 ns over its limit (see the
-weaknesses).
+Release 1.4. Both levels give **SIGNOFF PASS** in the sign-off command,
+recorded and at the release bars. At the full-load workload the partition
+takes 35.99 mW (43.02 mW in release 1.3) and the block 183.0 mW
+(226.96 mW), 16% and 19% less, because both clock trees were rebuilt from
+their sinks with small buffers (the power record of release 1.3 and the
+release 1.4 run record). Two own checks fail and are listed in
+`signoff/pending`: `make check-port-skew` in the functional mode at the
+slow corner, and `make check-views` (see the weaknesses).
 
-The release 1.3 build is a clean checkout of commit 5bf2311, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record`. On this machine, with a
-development run of the top beside it for its first 40 minutes, the
-partition took 28 minutes to its views, the top 40 minutes to GDS, the
-partition's sign-off run 12 minutes and the top's 36 (its DRC 35), and the
-own checks 55 minutes, 169 minutes in all. It ended with exit status 2
-because of that one check. The 136 minutes given for release 1.2 were one
-such build with other runs beside it; a later clean build of release 1.2
-took 244 minutes. After the build, `signoff run signoff/NAME.toml
---release` gave SIGNOFF PASS at both levels (28 and 30 checks passed), and
-`make handoff` built the views from it. The files of this commit are those
-of 5bf2311 apart from the run records, the documents, the pending list and
-the layout pictures. The die is
-6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of the core utilized at
-synthesis.
+The release 1.4 build is a clean checkout of commit 74430e0, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`. Its partition sign-off run
+found a hold miss from a scan input in capture mode; commit 5f419b2 was
+pulled into the same checkout, and the stages whose inputs changed (the
+partition from its ECO, the top from placement) ran again. The top's
+sign-off run then found one SRAM output 0.1 fF over its capacitance limit;
+commits d86c2aa and fed00e9 were pulled and the top ran again from its ECO.
+The sign-off runs (`--record`) and the own checks ran on that result, and
+`signoff run signoff/NAME.toml --release` afterwards. On this machine the
+partition took about 27 minutes to its views, the top about 40 minutes to
+GDS and 15 minutes for an ECO rerun, the partition's sign-off run
+8 minutes and the top's 24, and the own checks about 36 minutes, most of
+them beside the top's sign-off run. `make handoff` built the views from
+the build. The files of this commit are those of fed00e9 apart from the
+run records, the documents, the results document's generator
+(`flow/results.py`), the pending list and the layout pictures. The die is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of
+the core utilized at synthesis.
 
-The partition `pcu_chan` is **signed off**: in the release 1.3 build its
+The partition `pcu_chan` is **signed off**: in the release 1.4 build its
 recorded run gives SIGNOFF PASS with 27 checks passed, and its release
-run SIGNOFF PASS with 28. It meets setup by
-0.527 ns and hold by 0.033 ns at every corner and mode, IR drop of 0.516%
-(VDD) and 0.542% (VSS) against 0.6% at the full-load workload's 43.0 mW,
-and is clean in DRC, LVS and antennas. Its bench has 12 runs, with 100% of
-lines and branches and 28 of 30 mutants caught (20 of 20 in control
-logic); the other two are proved equivalent at its ports in functional
-mode. Its final database and netlist are byte for byte those of releases
-1.0 to 1.2. Its timing views are new: each is written at its corner's own
-parasitics, with the 5% derates in its input setup checks.
+run SIGNOFF PASS with 28. It meets setup by 0.632 ns and hold by 0.109 ns
+at every corner and mode, IR drop of 0.403% (VDD) and 0.426% (VSS)
+against 0.6% at the workload's 35.99 mW, and is clean in DRC, LVS and
+antennas. Its bench has 12 runs, with 100% of lines and branches and 28 of
+30 mutants caught (20 of 20 in control logic); the other two are proved
+equivalent at its ports in functional mode. Its RTL is that of release
+1.3.
 
-The top `fenugreek_pcu` is **signed off**: in the release 1.3 build its
+The top `fenugreek_pcu` is **signed off**: in the release 1.4 build its
 recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
-SIGNOFF PASS with 30: DRC, LVS, antennas,
-electrical, clocks, IR drop (0.666% and 0.690% against 1.0%), setup
-(+0.179 ns func, +1.721 ns shift and capture) and hold (+0.074 ns) in
-every mode and corner, equivalence, gate-level simulation and the outline
-goals. Setup rose from +0.080 ns in release 1.2, with the new views and an
-ECO that keeps 0.3 ns of setup.
+SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
+(0.540% and 0.522% against 1.0%), setup (+0.270 ns func, +1.230 ns shift
+and capture) and hold (+0.075 ns) in every mode and corner, equivalence,
+gate-level simulation and the outline goals. Its RTL is that of release
+1.3. Clock gates for its idle register groups are on the branch
+`clock-gates`, not in this release.
 
 ## Targets and results
 
-Figures are from the release 1.3 build (commit 5bf2311): the sign-off
-command's recorded runs (`signoff run signoff/NAME.toml --record`), its
-release runs (`--release`, after the build) and the own checks that
-`make signoff` runs. `runs/signoff.csv` holds the recorded figures, and
-the results document gives every mode and corner and the cells by class.
+Figures are from the release 1.4 build: the sign-off command's recorded
+runs (`signoff run signoff/NAME.toml --record`), its release runs
+(`--release`, after the build) and the own checks that `make signoff`
+runs. `runs/signoff.csv` holds the recorded figures, and the results
+document gives every mode and corner, the power by group and the cells by
+class. Release 1.3's figures are those of its own build (commit 5bf2311).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 7.651 mm2, 52.3% of the core at synthesis | top, goals |
-| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 standard cells (4 x 17,010 + 28,915) and 20 SRAMs, 26% over the plan; 69,323 at synthesis | results document (cell count) |
-| `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns (capture, slow); +0.630 ns (func, slow) | partition |
-| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns (shift and capture, fast); +0.116 ns (func, fast) | partition |
-| IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS at 43.0 mW | partition |
-| DRC, LVS, antennas, `pcu_chan` | clean | clean | partition |
-| bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 12 of 12 runs, 100% / 100%, 93.3% and 100% | partition, `--release` |
-| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 12 runs, 99.4% / 99.2%, 86.7% and 95% | top, `--release` |
-| mutant survivors | a test, or a proof where no port can differ | 2 caught by new runs, 5 proved equivalent in functional mode, 2 open (top 10 and 17) | `make mutant-proofs`: 5 proofs pass, 5 controls fail as required |
-| setup, top | slack 0 at 8.695 ns | +0.179 ns (func, slow); +1.721 ns (shift and capture, slow) | top |
-| hold, top | slack 0 | +0.074 ns (shift and capture, fast); +0.110 ns (func, fast) | top |
-| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS (partitions by their Liberty power, an estimate) | top |
-| DRC, LVS, antennas, top | clean | clean (0 nets over the antenna ratio) | top |
-| electrical, top | every switching port buffered; Liberty limits | no slew, capacitance or fanout miss | top |
-| clock-pin slew, top | 150 ps at typical | 90.7 ps worst | top |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | top |
-| partition views against flat timing | 0.1 ns of optimism per boundary class and pin, 0.05 ns on insertion | **fails** on one pin: output hold of `u_chan0/row_data[44]` at slow reads 0.101 ns better through the view (class worst +0.036 ns). Passes everywhere else: input setup +0.051 ns, input hold +0.050 ns, output setup +0.004 ns, output hold +0.036 ns at fast, insertion within 0.027 ns | `make check-views` |
-| throughput `patch_cycles` | exactly 33 | 33 | top bench, workload run |
-| gate-level runs | all pass | 24 of 24 partition, 24 of 24 top | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% VDD, 0.199% VSS partition; 0.246% VDD, 0.284% VSS top | `make check-ir-shift` |
-| TopMetal2 | none drawn | none in either GDS | `make check-tm2` |
-| supply taps | five per rail on the centreline | pass at both levels | `make check-taps` |
-| scan shift through every chain | passes | passes on the final netlists (88,354 bits) | `make scan-sim` |
-| divider from every state | settles in 5 cycles | 32 of 32 states in each of three seeded runs, at most 4 cycles | `make scan-random` |
-| four-state after reset | no X at outputs and registers | passes | `make fourstate` |
-| flat timing | slack 0 | every mode and corner met: setup +0.179 ns (func, slow), hold +0.074 ns (shift and capture, fast) | `make flat-timing` |
-| port-register skew across the levels | 500 ps (func) | pass in every mode at slow and fast (worst 0.483 ns, func, slow) | `make check-port-skew` |
-| shift-group share | 25% per edge | at most 23.0% | stitching stage |
+| Target | Limit | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|---|
+| power, `pcu_chan`, at the workload | 36.5 mW (15% below release 1.3) | 43.02 mW | 35.99 mW | partition, power |
+| power, `fenugreek_pcu`, at the workload | 193 mW (15% below release 1.3) | 226.96 mW | 183.02 mW | top, power |
+| clock network power | none | 10.63 mW partition, 28.06 mW top | 3.64 mW, 12.37 mW | partition and top, power |
+| outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 52.3% | unchanged | top, goals |
+| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 | 86,547 standard cells (4 x 15,147 + 25,959) and 20 SRAMs, 12% over the plan | results document (cell count) |
+| `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns | +0.632 ns (capture, slow); +0.669 ns (func, slow) | partition |
+| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns | +0.109 ns (func and capture, fast) | partition |
+| IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS | 0.403% VDD, 0.426% VSS | partition |
+| DRC, LVS, antennas, `pcu_chan` | clean | clean | clean | partition |
+| bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 100% / 100%, 93.3% and 100% | unchanged (same RTL) | partition, `--release` |
+| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 99.4% / 99.2%, 86.7% and 95% | unchanged (same RTL) | top, `--release` |
+| mutant survivors | a test, or a proof where no port can differ | 5 proved, 2 open | unchanged | `make mutant-proofs` |
+| setup, top | slack 0 at 8.695 ns | +0.179 ns func, +1.721 ns shift and capture | +0.270 ns func, +1.230 ns shift and capture (slow) | top |
+| hold, top | slack 0 | +0.074 ns | +0.075 ns (shift and capture, fast); +0.079 ns (func, fast) | top |
+| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS | 0.540% VDD, 0.522% VSS | top |
+| DRC, LVS, antennas, top | clean | clean | clean | top |
+| electrical, top | every switching port buffered; Liberty limits | no miss | no miss | top |
+| clock-pin slew at typical | 150 ps | 46.6 ps partition, 90.7 ps top | 106.8 ps, 109.7 ps (worse, see below) | partition and top |
+| clock-pin slew at slow (own reading) | none | 71.1 ps partition | 170.1 ps partition, 176.6 ps top | `flow/clock_power.tcl` session with the slow SPEF |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | 0.349 ns | top |
+| partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails** (+0.101 ns, one pin) | **fails**: output hold of `u_chan2/row_data[42]` at slow +0.108 ns, channel 3 insertion at slow -0.050 ns; every other class passes | `make check-views` |
+| throughput `patch_cycles` | exactly 33 | 33 | 33 | top bench, workload run |
+| gate-level runs | all pass | 24 and 24 | 24 and 24 | both |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | 1.25%, 3.94% (worse, see below) | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% / 0.199%, 0.246% / 0.284% | 0.152% VDD, 0.131% VSS partition (x1.25: 0.190%, 0.163%); 0.196% VDD, 0.208% VSS top (x1.25: 0.245%, 0.260%) | `make check-ir-shift` |
+| TopMetal2 | none drawn | none | none | `make check-tm2` |
+| supply taps | five per rail on the centreline | pass | pass | `make check-taps` |
+| scan shift through every chain | passes | 88,354 bits | 88,354 bits | `make scan-sim` |
+| divider from every state | settles in 5 cycles | 32 of 32, at most 4 | 32 of 32 in each of three seeds, at most 4 | `make scan-random` |
+| four-state after reset | no X at outputs and registers | passes | passes | `make fourstate` |
+| flat timing | slack 0 | setup +0.179 ns, hold +0.074 ns | setup +0.270 ns (func, slow), hold +0.001 ns (func, fast) | `make flat-timing` |
+| port-register skew across the levels | 500 ps (func) | 0.483 ns | **fails** at func slow: 1.145 ns (channel 3); passes at fast (0.424 ns) and in the test modes | `make check-port-skew` |
+| shift-group share | 25% per edge | at most 23.0% | at most 23.0% (unchanged) | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
-`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.3 build.
+`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.4 build.
 
 ## Layout of the repository
 
@@ -152,7 +160,11 @@ with them. After it, `make handoff` builds the views for the chip top (see
 the integration notes) into `build/handoff`, and `make results` writes the
 results document from the sign-off reports and the own checks.
 `make pictures` draws both levels from their final databases, and
-`make release-pictures` copies them under `runs/`.
+`make release-pictures` copies them under `runs/`. `make power-record`
+splits a build's sign-off power by group, unit and cell class and walks
+its clock trees by level, and `make workload-record` simulates the
+workload run of each level's RTL and counts each register group's loads
+and each SRAM's accesses.
 
 The project's own checks cover what the sign-off command does not measure:
 TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
@@ -168,32 +180,70 @@ limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds one row, the own check `check-views`, which the
-sign-off command does not read. The items below are weaknesses, named so
-that they are not mistaken for margins.
+`signoff/pending` holds two rows, the own checks `check-port-skew` and
+`check-views`, which the sign-off command does not read. The items below
+are weaknesses, named so that they are not mistaken for margins.
 
+- Port-register skew across the levels, a listed miss. The clock-tree
+  stage sets each partition's lead on the top's tree from placement
+  parasitics (0.26 to 0.31 ns at the slow corner in the release 1.4 build).
+  After routing the lead came out about 0.65 ns at the slow corner, so the
+  partitions' port registers arrive up to 1.145 ns (channel 3) before the
+  top's mean in the functional mode, against 0.5 ns, while the fast corner
+  passes (0.424 ns). Channel 3's port registers span 0.66 ns at the slow
+  corner, so a delay of 0.65 to 0.98 ns in front of its clock pin (0.36 to
+  0.98 ns across the four channels) would bring them inside the limit. The
+  sign-off figures leave room for it: every path into a partition keeps
+  0.31 ns of hold at the fast corner and every path out of one 4.97 ns of
+  setup at the slow corner. That delay was not built; it needs the lead set
+  from routed parasitics, which the flow does not yet do.
 - Partition views, a listed miss. A view has one clock-to-output arc,
   from the longest path, which the top derates by 0.95 for hold, so output
-  hold reads better through the views than flat: by 0.101 ns on
-  `u_chan0/row_data[44]` at the slow corner in the release 1.3 build
-  (flat hold slack 0.373 ns or more on that class), which fails
-  `make check-views` against its 0.1 ns limit, and by 0.036 ns at the fast
-  corner. On release 1.2's layout the same views read 0.092 ns. Writing
-  min arcs of the outputs was tried and dropped, because the timer then
-  read the outputs' setup 0.10 ns better than flat. The views' hold checks are left without the 5%
-  derates (derated, they put delay cells into the north row and global
-  routing overflowed), and read up to 0.05 ns better than flat at the fast
-  corner. Paths from the top's ports are not compared, since the port
-  budgets count from a register that differs between the two sessions;
-  flat timing covers them.
+  hold reads better through the views than flat: by 0.108 ns on
+  `u_chan2/row_data[42]` at the slow corner in the release 1.4 build
+  (0.101 ns in release 1.3), against 0.1 ns. A view also has one insertion
+  for all four instances, and channel 3's registers sit 0.050 ns later
+  than it at the slow corner, at the 0.05 ns limit. Writing min arcs of
+  the outputs was tried in release 1.3 and dropped, because the timer then
+  read the outputs' setup 0.10 ns better than flat. The views' hold checks
+  are left without the 5% derates. Paths from the top's ports are not
+  compared, since the port budgets count from a register that differs
+  between the two sessions; flat timing covers them.
+- Clock gating is open. The top's idle groups (1.3% to 8% of cycles) are
+  gated on the branch `clock-gates`, but there the top's drawn mutants fall
+  to 25 of 30: the inverted clock of a pending entry's gate changes no
+  port, and the sign-off command cannot prove it. Its estimated saving is
+  4 to 5 mW; no layout of it was run. The partition's registers load in
+  most cycles and were not gated.
+- The clock trees are slower than in release 1.3: clock-pin slew at
+  typical is 106.8 ps in the partition and 109.7 ps at the top (46.6 ps
+  and 90.7 ps before), 170 to 177 ps at the slow corner, within the
+  150 ps limit at typical. The leaves are `sg13g2_buf_2` and the trunk
+  `sg13g2_buf_4`, which is where the power went. Insertion rose with them,
+  and the top's hold buffers rose from 3.03% to 3.94% of its cell area.
+  Flat hold in the functional mode at the fast corner fell from +0.110 ns
+  to +0.001 ns, on the configuration crossing from the ring's held word to
+  the pixel side's registers, where the ring and group 4 trees now end
+  closer together. The sign-off runs list no hold check on that register's
+  data pin, so flat timing is the only reading of it.
+- The partition keeps its 400 um length limit in the routing stage's
+  repair, 944 buffers on 605 nets and about 0.5 mW. Three repairs at the
+  cause (a capacitance margin alone, a 700 um limit, a halved limit on the
+  drivers at the SRAMs) left the line buffer's read-data registers up to
+  0.33 pF against 0.30 pF after detailed routing, or did not route.
+- Clock nets have no non-default rule: the measured gain was about
+  0.25 mW in a partition, and the rule on every clock net overflowed its
+  global route.
 - Pixel input hold. The nets from the pixel ports into the partitions are
   kept out of the flow's hold repair, since the north row has no room for
   delay cells; their hold rests on the partitions' clock lead and is
-  judged by sign-off (+0.074 ns or more at the fast corner in every mode)
-  and by flat timing.
+  judged by sign-off (+0.311 ns or more at the fast corner in every mode
+  in the release 1.4 build) and by flat timing.
 - Top setup. The worst paths run from the merge unit's compare logic in
   the band between the merge tables to queue registers in both logic
-  columns, 7 of the 20 worst across the SRAM column. Moving those
+  columns, 7 of the 20 worst across the SRAM column in release 1.3 (the
+  paths were not read again for release 1.4, which meets setup by
+  0.270 ns). Moving those
   registers to one side, or a copy of the select driver for each column,
   was not tried. The ECO's buffer move runs again but found no buffer to
   insert.
@@ -213,4 +263,6 @@ that they are not mistaken for margins.
   cover scan shift.
 - The bench cannot observe the SRAMs' pins (the sign-off command's design
   check rejects a checker bound to the kit macro), so the SRAM access
-  schedule is shown by the proofs and not by a bench run.
+  schedule is shown by the proofs and by `make workload-record`'s count of
+  selections against needed accesses (equal at both levels), not by a
+  bench run.
