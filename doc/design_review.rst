@@ -467,7 +467,9 @@ and the release 1.4 run record.
      - ``sg13g2_buf_2`` leaves under a ``sg13g2_buf_4`` trunk without
        dummy loads, tree buffers stepped up where a sink sees over 0.15 ns
        at the slow corner, and partition pins fed early where the tree
-       reaches them late, with the last stage sized to the lead.
+       reaches them late. The partitions' leads, which came out 0.65 ns
+       routed against 0.3 ns set on placement parasitics, are set again in
+       the top's ECO on routed parasitics (port-register skew 0.423 ns).
      - sign-off power and clocks (clock-pin slew), ``make power-record``,
        ``make check-port-skew``, ``make flat-timing``
    * - P2

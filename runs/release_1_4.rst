@@ -140,17 +140,17 @@ The release 1.4 build (sign-off runs with ``--record``, SIGNOFF PASS with
      - 10.625 mW
      - 3.638 mW
      - 28.062 mW
-     - 12.373 mW
+     - 12.858 mW
    * - registers
      - 8.656 mW
      - 8.566 mW
      - 15.410 mW
-     - 15.146 mW
+     - 15.148 mW
    * - combinational
      - 6.022 mW
      - 6.072 mW
      - 2.856 mW
-     - 2.978 mW
+     - 2.981 mW
    * - SRAMs
      - 17.713 mW
      - 17.711 mW
@@ -160,11 +160,12 @@ The release 1.4 build (sign-off runs with ``--record``, SIGNOFF PASS with
      - 43.016 mW
      - 35.987 mW (-16.3%)
      - 226.960 mW
-     - 183.016 mW (-19.4%)
+     - 183.505 mW (-19.1%)
 
 The top's total counts the four partitions at 35.987 mW each. Nearly all
 of the saving is in the clock networks: 6.99 mW in each partition (M1) and
-15.69 mW in the top (M2), 43.6 mW in the block. The shared ties save no
+15.20 mW in the top (M2), 43.2 mW in the block. The partitions' lead
+stages of the top's ECO (below) cost 0.49 mW of that. The shared ties save no
 measurable power; they take 1,679 cells from each partition and 2,813 from
 the top.
 
@@ -180,7 +181,7 @@ the top.
      - 562, 406 of them ``sg13g2_buf_16``, 170 dummy loads
      - 353: 247 ``sg13g2_buf_2``, 84 ``sg13g2_buf_4``, 4 ``sg13g2_buf_8``, 18 ``sg13g2_buf_16``
      - 1,383, 1,118 of them ``sg13g2_buf_16``
-     - 995: 437 ``sg13g2_buf_2``, 361 ``sg13g2_buf_4``, 28 ``sg13g2_buf_8``, 163 ``sg13g2_buf_16``, 6 multiplexers
+     - 1,019: 437 ``sg13g2_buf_2``, 361 ``sg13g2_buf_4``, 29 ``sg13g2_buf_8``, 186 ``sg13g2_buf_16``, 6 multiplexers
    * - levels
      - 13
      - 9
@@ -195,17 +196,17 @@ the top.
      - 0.580 ns
      - 0.824 ns
      - 0.963 ns
-     - 0.727 ns
+     - 0.714 ns
    * - worst clock-pin slew, typical (limit 150 ps)
      - 46.6 ps
      - 106.8 ps
      - 90.7 ps
-     - 109.7 ps
+     - 111.5 ps
    * - worst clock-pin slew, slow
      - 71.1 ps
      - 170.1 ps
      - not read
-     - 176.6 ps
+     - 177.0 ps
 
 Two sign-off misses of the first pass were fixed by scripted stages. The
 partition's capture mode missed hold by 0.023 ns from ``scan_in[1]`` to
@@ -217,28 +218,47 @@ merge-table output read 64.1 fF against 64 fF after the routing stage's
 half-limit repair; the top's ECO now buffers every SRAM output whose
 extracted load exceeds 80% of its limit (2 outputs).
 
-Own checks on the build: ``scan-sim`` (88,354 bits), ``scan-random``
-(32 of 32 states in each of three seeds), ``fourstate``, ``check-physical``
-(TopMetal2, taps, hold buffers 1.25% and 3.94%, shift IR 0.190% and 0.260% at 1.25 times) and
-``flat-timing`` (setup +0.270 ns, hold +0.001 ns, func, slow and fast)
-pass, as does ``mutant-proofs`` (10 of 10 as required). Two fail and are listed:
+On the layout before the lead fix below, the own checks ``scan-sim``,
+``scan-random`` (32 of 32 states in each of three seeds), ``fourstate``,
+``check-physical``, ``flat-timing`` (setup +0.270 ns, hold +0.001 ns) and
+``mutant-proofs`` (10 of 10 as required) passed.
 
-- ``check-port-skew``, functional mode at the slow corner::
+``check-port-skew`` failed on that result in the functional mode at the
+slow corner::
 
-      summary func slow ports 808 registers 2883 failing 1608 worst_skew -1.145 limit 0.500 FAIL
-      summary func fast ports 808 registers 2883 failing 0 worst_skew -0.424 limit 0.500 PASS
+    summary func slow ports 808 registers 2883 failing 1608 worst_skew -1.145 limit 0.500 FAIL
+    summary func fast ports 808 registers 2883 failing 0 worst_skew -0.424 limit 0.500 PASS
 
-  The stage aimed each partition 0.26 to 0.31 ns ahead of the top's
-  register mean on placement parasitics; routed, channel 0's registers
-  sit about 0.65 ns ahead at the slow corner and their port registers span
-  0.66 ns. A delay of 0.36 to 0.98 ns before each partition's clock pin
-  would close it: every path into a partition keeps 0.31 ns of hold at
-  the fast corner, and every path out of one 4.97 ns of setup at the slow
-  corner. It was not built in this release.
+The clock-tree stage had aimed each partition 0.26 to 0.31 ns ahead of the
+top's register mean on placement parasitics; routed, channel 0's
+registers sat about 0.65 ns ahead at the slow corner, and its port
+registers spanned 0.66 ns there. The sign-off runs left room to move them:
+every path into a partition kept 0.31 ns of hold at the fast corner and
+every path out of one 4.97 ns of setup at the slow corner. The top's ECO
+now sets the lead again on its extracted parasitics, with delay stages
+before each partition's clock pin until its registers sit 0.1 ns ahead of
+the mean at the slow corner::
 
-- ``check-views``::
+    eco: u_chan0 registers at 4.022 ns against the top's 4.725 ns, 6 stages, 4.603 ns after them
+    eco: u_chan3 registers at 3.748 ns against the top's 4.725 ns, 9 stages, 4.633 ns after them
 
-      class output_hold func slow worst view 0.497 flat 0.450 (+0.047) pins 128 below 1.0 ns, most optimistic u_chan2/row_data[42] +0.108 FAIL
-      class insertion func slow u_chan3 view 1.782 flat 1.833 difference -0.050 FAIL
+The top then ran again from its ECO, and the sign-off runs and own checks
+below are those of that final layout::
+
+    summary func slow ports 808 registers 2883 failing 0 worst_skew +0.423 limit 0.500 PASS
+    summary func fast ports 808 registers 2883 failing 0 worst_skew +0.277 limit 0.500 PASS
+
+Flat timing after it: setup +0.197 ns (func, slow), hold +0.074 ns (every
+mode, fast); the pixel-side configuration crossing, which had read +0.001 ns
+of hold before, is no longer the worst path. ``check-views`` still fails
+and is listed::
+
+    class input_hold func slow worst view 0.604 flat 0.536 (+0.068) pins 74 below 1.0 ns, most optimistic u_chan3/cut_x[2] +0.123 FAIL
+    class insertion func slow u_chan3 view 1.782 flat 1.837 difference -0.055 FAIL
+
+With the partitions clocked later, output hold passes (it failed in
+release 1.3) and input hold comes within 1.0 ns of failing on 74 pins at
+the slow corner, where the views' underated hold checks read up to
+0.123 ns better than flat.
 
 The layout pictures under ``runs/`` are drawn from this build.

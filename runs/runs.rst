@@ -425,11 +425,20 @@ partitions.
      - 220,217 um2
      - `Release 1.4 <release_1_4.rst>`_
    * - ``fenugreek_pcu``
-     - release 1.4 build, recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed); make check-port-skew and make check-views fail
+     - release 1.4 build before the ECO's partition leads, recorded sign-off run: SIGNOFF PASS (29 passed); make check-port-skew fails (1.145 ns at func slow)
      - +0.270 ns
      - 0
      - +0.075 ns (fast, shift and capture)
      - 0
      - 0
      - 457,691 um2
+     - `Release 1.4 <release_1_4.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.4 build, recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed); make check-views fails
+     - +0.197 ns
+     - 0
+     - +0.074 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 458,484 um2
      - `Release 1.4 <release_1_4.rst>`_

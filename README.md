@@ -17,12 +17,11 @@ five shift groups.
 
 Release 1.4. Both levels give **SIGNOFF PASS** in the sign-off command,
 recorded and at the release bars. At the full-load workload the partition
-takes 35.99 mW (43.02 mW in release 1.3) and the block 183.0 mW
+takes 35.99 mW (43.02 mW in release 1.3) and the block 183.5 mW
 (226.96 mW), 16% and 19% less, because both clock trees were rebuilt from
 their sinks with small buffers (the power record of release 1.3 and the
-release 1.4 run record). Two own checks fail and are listed in
-`signoff/pending`: `make check-port-skew` in the functional mode at the
-slow corner, and `make check-views` (see the weaknesses).
+release 1.4 run record). One own check fails and is listed in
+`signoff/pending`: `make check-views` (see the weaknesses).
 
 The release 1.4 build is a clean checkout of commit 74430e0, built by
 `make signoff THREADS=8 SIGNOFF_ARGS=--record`. Its partition sign-off run
@@ -31,13 +30,17 @@ pulled into the same checkout, and the stages whose inputs changed (the
 partition from its ECO, the top from placement) ran again. The top's
 sign-off run then found one SRAM output 0.1 fF over its capacitance limit;
 commits d86c2aa and fed00e9 were pulled and the top ran again from its ECO.
-The sign-off runs (`--record`) and the own checks ran on that result, and
+On that result `make check-port-skew` failed in the functional mode at the
+slow corner (the partitions' lead, set on placement parasitics, came out
+0.65 ns routed); commit 28c6638 sets the lead again in the top's ECO on
+routed parasitics, and the top ran again from its ECO. The sign-off runs
+(`--record`) and the own checks ran on that result, and
 `signoff run signoff/NAME.toml --release` afterwards. On this machine the
 partition took about 27 minutes to its views, the top about 40 minutes to
-GDS and 15 minutes for an ECO rerun, the partition's sign-off run
+GDS and 15 to 20 minutes for each ECO rerun, the partition's sign-off run
 8 minutes and the top's 24, and the own checks about 36 minutes, most of
 them beside the top's sign-off run. `make handoff` built the views from
-the build. The files of this commit are those of fed00e9 apart from the
+the build. The files of this commit are those of 28c6638 apart from the
 run records, the documents, the results document's generator
 (`flow/results.py`), the pending list and the layout pictures. The die is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of
 the core utilized at synthesis.
@@ -55,8 +58,8 @@ equivalent at its ports in functional mode. Its RTL is that of release
 The top `fenugreek_pcu` is **signed off**: in the release 1.4 build its
 recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
 SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
-(0.540% and 0.522% against 1.0%), setup (+0.270 ns func, +1.230 ns shift
-and capture) and hold (+0.075 ns) in every mode and corner, equivalence,
+(0.541% and 0.523% against 1.0%), setup (+0.197 ns func, +1.391 ns shift
+and capture) and hold (+0.074 ns) in every mode and corner, equivalence,
 gate-level simulation and the outline goals. Its RTL is that of release
 1.3. Clock gates for its idle register groups are on the branch
 `clock-gates`, not in this release.
@@ -73,10 +76,10 @@ class. Release 1.3's figures are those of its own build (commit 5bf2311).
 | Target | Limit | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|
 | power, `pcu_chan`, at the workload | 36.5 mW (15% below release 1.3) | 43.02 mW | 35.99 mW | partition, power |
-| power, `fenugreek_pcu`, at the workload | 193 mW (15% below release 1.3) | 226.96 mW | 183.02 mW | top, power |
-| clock network power | none | 10.63 mW partition, 28.06 mW top | 3.64 mW, 12.37 mW | partition and top, power |
+| power, `fenugreek_pcu`, at the workload | 193 mW (15% below release 1.3) | 226.96 mW | 183.50 mW | top, power |
+| clock network power | none | 10.63 mW partition, 28.06 mW top | 3.64 mW, 12.86 mW | partition and top, power |
 | outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 52.3% | unchanged | top, goals |
-| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 | 86,547 standard cells (4 x 15,147 + 25,959) and 20 SRAMs, 12% over the plan | results document (cell count) |
+| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 | 86,569 standard cells (4 x 15,147 + 25,981) and 20 SRAMs, 12% over the plan | results document (cell count) |
 | `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns | +0.632 ns (capture, slow); +0.669 ns (func, slow) | partition |
 | hold, `pcu_chan` | slack 0 at every corner | +0.033 ns | +0.109 ns (func and capture, fast) | partition |
 | IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS | 0.403% VDD, 0.426% VSS | partition |
@@ -84,26 +87,26 @@ class. Release 1.3's figures are those of its own build (commit 5bf2311).
 | bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 100% / 100%, 93.3% and 100% | unchanged (same RTL) | partition, `--release` |
 | bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 99.4% / 99.2%, 86.7% and 95% | unchanged (same RTL) | top, `--release` |
 | mutant survivors | a test, or a proof where no port can differ | 5 proved, 2 open | unchanged | `make mutant-proofs` |
-| setup, top | slack 0 at 8.695 ns | +0.179 ns func, +1.721 ns shift and capture | +0.270 ns func, +1.230 ns shift and capture (slow) | top |
-| hold, top | slack 0 | +0.074 ns | +0.075 ns (shift and capture, fast); +0.079 ns (func, fast) | top |
-| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS | 0.540% VDD, 0.522% VSS | top |
+| setup, top | slack 0 at 8.695 ns | +0.179 ns func, +1.721 ns shift and capture | +0.197 ns func, +1.391 ns shift and capture (slow) | top |
+| hold, top | slack 0 | +0.074 ns | +0.074 ns (shift and capture, fast); +0.086 ns (func, fast) | top |
+| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS | 0.541% VDD, 0.523% VSS | top |
 | DRC, LVS, antennas, top | clean | clean | clean | top |
 | electrical, top | every switching port buffered; Liberty limits | no miss | no miss | top |
-| clock-pin slew at typical | 150 ps | 46.6 ps partition, 90.7 ps top | 106.8 ps, 109.7 ps (worse, see below) | partition and top |
-| clock-pin slew at slow (own reading) | none | 71.1 ps partition | 170.1 ps partition, 176.6 ps top | `flow/clock_power.tcl` session with the slow SPEF |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | 0.349 ns | top |
+| clock-pin slew at typical | 150 ps | 46.6 ps partition, 90.7 ps top | 106.8 ps, 111.5 ps (worse, see below) | partition and top |
+| clock-pin slew at slow (own reading) | none | 71.1 ps partition | 170.1 ps partition, 177.0 ps top | an sta session with the slow SPEF |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | 0.342 ns | top |
 | partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails** (+0.101 ns, one pin) | **fails**: output hold of `u_chan2/row_data[42]` at slow +0.108 ns, channel 3 insertion at slow -0.050 ns; every other class passes | `make check-views` |
 | throughput `patch_cycles` | exactly 33 | 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 24 and 24 | 24 and 24 | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | 1.25%, 3.94% (worse, see below) | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | 1.25%, 3.93% (worse, see below) | `make check-hold-buffers` |
 | IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% / 0.199%, 0.246% / 0.284% | 0.152% VDD, 0.131% VSS partition (x1.25: 0.190%, 0.163%); 0.196% VDD, 0.208% VSS top (x1.25: 0.245%, 0.260%) | `make check-ir-shift` |
 | TopMetal2 | none drawn | none | none | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass | pass | `make check-taps` |
 | scan shift through every chain | passes | 88,354 bits | 88,354 bits | `make scan-sim` |
 | divider from every state | settles in 5 cycles | 32 of 32, at most 4 | 32 of 32 in each of three seeds, at most 4 | `make scan-random` |
 | four-state after reset | no X at outputs and registers | passes | passes | `make fourstate` |
-| flat timing | slack 0 | setup +0.179 ns, hold +0.074 ns | setup +0.270 ns (func, slow), hold +0.001 ns (func, fast) | `make flat-timing` |
-| port-register skew across the levels | 500 ps (func) | 0.483 ns | **fails** at func slow: 1.145 ns (channel 3); passes at fast (0.424 ns) and in the test modes | `make check-port-skew` |
+| flat timing | slack 0 | setup +0.179 ns, hold +0.074 ns | setup +0.197 ns (func, slow), hold +0.074 ns (every mode, fast) | `make flat-timing` |
+| port-register skew across the levels | 500 ps (func) | 0.483 ns | 0.423 ns (func, slow); passes in every mode at slow and fast | `make check-port-skew` |
 | shift-group share | 25% per edge | at most 23.0% | at most 23.0% (unchanged) | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
@@ -180,35 +183,31 @@ limit, so no own clock-slew check applies.
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds two rows, the own checks `check-port-skew` and
-`check-views`, which the sign-off command does not read. The items below
+`signoff/pending` holds one row, the own check `check-views`, which the
+sign-off command does not read. The items below
 are weaknesses, named so that they are not mistaken for margins.
 
-- Port-register skew across the levels, a listed miss. The clock-tree
-  stage sets each partition's lead on the top's tree from placement
-  parasitics (0.26 to 0.31 ns at the slow corner in the release 1.4 build).
-  After routing the lead came out about 0.65 ns at the slow corner, so the
-  partitions' port registers arrive up to 1.145 ns (channel 3) before the
-  top's mean in the functional mode, against 0.5 ns, while the fast corner
-  passes (0.424 ns). Channel 3's port registers span 0.66 ns at the slow
-  corner, so a delay of 0.65 to 0.98 ns in front of its clock pin (0.36 to
-  0.98 ns across the four channels) would bring them inside the limit. The
-  sign-off figures leave room for it: every path into a partition keeps
-  0.31 ns of hold at the fast corner and every path out of one 4.97 ns of
-  setup at the slow corner. That delay was not built; it needs the lead set
-  from routed parasitics, which the flow does not yet do.
-- Partition views, a listed miss. A view has one clock-to-output arc,
-  from the longest path, which the top derates by 0.95 for hold, so output
-  hold reads better through the views than flat: by 0.108 ns on
-  `u_chan2/row_data[42]` at the slow corner in the release 1.4 build
-  (0.101 ns in release 1.3), against 0.1 ns. A view also has one insertion
-  for all four instances, and channel 3's registers sit 0.050 ns later
-  than it at the slow corner, at the 0.05 ns limit. Writing min arcs of
-  the outputs was tried in release 1.3 and dropped, because the timer then
-  read the outputs' setup 0.10 ns better than flat. The views' hold checks
-  are left without the 5% derates. Paths from the top's ports are not
-  compared, since the port budgets count from a register that differs
-  between the two sessions; flat timing covers them.
+- Partition clock leads. The clock-tree stage still sets each partition's
+  lead on placement parasitics, and routed it came out about 0.65 ns at the
+  slow corner against 0.3 ns, so that the partitions' port registers
+  arrived up to 1.145 ns before the top's mean. The top's ECO now sets the
+  lead again on routed parasitics (0.1 ns at the slow corner, 4 to 9 delay
+  stages a partition), which brought the worst port-register skew to
+  0.423 ns. A change to the tree that moves the partitions' insertion
+  needs `make check-port-skew` on the routed build.
+- Partition views, a listed miss. A view's hold checks are written
+  without the 5% derates (derated, they put delay cells into the north row
+  and global routing overflowed in release 1.3), so input hold reads better
+  through the views than flat: by 0.123 ns on `u_chan3/cut_x[2]` at the
+  slow corner in the release 1.4 build, against 0.1 ns. A view also has one
+  insertion for all four instances, and channel 3's registers sit 0.055 ns
+  later than it at the slow corner, against 0.05 ns. Output hold, which
+  failed in release 1.3 (0.101 ns), passes now (0.028 ns at slow, 0.033 ns
+  at fast): the partitions are clocked later, so fewer output pins come
+  within 1.0 ns of failing. A view has one clock-to-output arc, from the
+  longest path. Paths from the top's ports are not compared, since the
+  port budgets count from a register that differs between the two
+  sessions; flat timing covers them.
 - Clock gating is open. The top's idle groups (1.3% to 8% of cycles) are
   gated on the branch `clock-gates`, but there the top's drawn mutants fall
   to 25 of 30: the inverted clock of a pending entry's gate changes no
@@ -216,16 +215,11 @@ are weaknesses, named so that they are not mistaken for margins.
   4 to 5 mW; no layout of it was run. The partition's registers load in
   most cycles and were not gated.
 - The clock trees are slower than in release 1.3: clock-pin slew at
-  typical is 106.8 ps in the partition and 109.7 ps at the top (46.6 ps
+  typical is 106.8 ps in the partition and 111.5 ps at the top (46.6 ps
   and 90.7 ps before), 170 to 177 ps at the slow corner, within the
   150 ps limit at typical. The leaves are `sg13g2_buf_2` and the trunk
   `sg13g2_buf_4`, which is where the power went. Insertion rose with them,
-  and the top's hold buffers rose from 3.03% to 3.94% of its cell area.
-  Flat hold in the functional mode at the fast corner fell from +0.110 ns
-  to +0.001 ns, on the configuration crossing from the ring's held word to
-  the pixel side's registers, where the ring and group 4 trees now end
-  closer together. The sign-off runs list no hold check on that register's
-  data pin, so flat timing is the only reading of it.
+  and the top's hold buffers rose from 3.03% to 3.93% of its cell area.
 - The partition keeps its 400 um length limit in the routing stage's
   repair, 944 buffers on 605 nets and about 0.5 mW. Three repairs at the
   cause (a capacitance margin alone, a 700 um limit, a halved limit on the
@@ -237,13 +231,13 @@ are weaknesses, named so that they are not mistaken for margins.
 - Pixel input hold. The nets from the pixel ports into the partitions are
   kept out of the flow's hold repair, since the north row has no room for
   delay cells; their hold rests on the partitions' clock lead and is
-  judged by sign-off (+0.311 ns or more at the fast corner in every mode
+  judged by sign-off (+0.086 ns or more at the fast corner in every mode
   in the release 1.4 build) and by flat timing.
 - Top setup. The worst paths run from the merge unit's compare logic in
   the band between the merge tables to queue registers in both logic
   columns, 7 of the 20 worst across the SRAM column in release 1.3 (the
   paths were not read again for release 1.4, which meets setup by
-  0.270 ns). Moving those
+  0.197 ns). Moving those
   registers to one side, or a copy of the select driver for each column,
   was not tried. The ECO's buffer move runs again but found no buffer to
   insert.
