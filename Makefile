@@ -53,23 +53,35 @@ fourstate: chan-synth top-synth
 scan-sim:
 	tests/scan/run.sh --build $(BUILD) --out $(BUILD)/scan_sim
 
-# flat timing of the routed levels, one corner and one mode per sta session
+# flat timing of the routed levels, one corner and one mode per sta session;
+# it fails on a negative setup or hold slack, a failed session or a missing summary
 FLAT_MODES ?= func shift capture
 FLAT_CORNERS ?= slow fast
+STA ?= sta
 flat-timing:
 	mkdir -p $(BUILD)/flat_timing
+	reports=; failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  corner_name=$$(case $$corner in slow) echo slow_1p08V_125C ;; fast) echo fast_1p32V_m40C ;; esac); \
+	  case $$corner in \
+	    slow) corner_name=slow_1p08V_125C ;; \
+	    fast) corner_name=fast_1p32V_m40C ;; \
+	    *) echo "flat-timing: no extraction corner for $$corner"; exit 1 ;; \
+	  esac; \
 	  for mode in $(FLAT_MODES); do \
+	    report=$(BUILD)/flat_timing/$$mode.$$corner.rpt; \
 	    echo "set argv {-corner $$corner -mode $$mode \
 	      -top $(BUILD)/fenugreek_pcu/6_final.v -partition $(BUILD)/pcu_chan/6_final.v \
 	      -sdc constraints/fenugreek_pcu.$$mode.sdc \
 	      -top_spef $(BUILD)/signoff/fenugreek_pcu/parasitics/$$corner_name.spef \
 	      -partition_spef $(BUILD)/signoff/pcu_chan/parasitics/$$corner_name.spef}; source flow/flat_timing.tcl" \
-	    | sta -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $(BUILD)/flat_timing/$$mode.$$corner.rpt || exit 1; \
-	    grep '^summary' $(BUILD)/flat_timing/$$mode.$$corner.rpt; \
+	    | $(STA) -no_init -no_splash -threads $(THREADS) -exit /dev/stdin > $$report \
+	      || { echo "flat-timing: sta failed on $$mode $$corner"; failed=1; }; \
+	    grep '^summary' $$report; \
+	    reports="$$reports $$report"; \
 	  done; \
-	done
+	done; \
+	$(PYTHON) checks/flat_timing_verdict.py $$reports || failed=1; \
+	test $$failed = 0
 
 # layout pictures of both levels, a small and a large one each, drawn from the
 # final databases already in a build and without the supply straps. The
