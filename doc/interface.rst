@@ -144,7 +144,7 @@ The word of the failing cycle is not captured. A restart discards the
 merge state, drops and counts every record that waits in the pending table
 or is being cut, and then waits for a common sol. A common sol that comes
 less than four cycles after the failing cycle does not start capture. The
-configuration in force at the restart (offsets included) is used.
+new capture takes the offsets in force at the common sol that starts it.
 
 Only one condition is counted in a cycle, the first in the table's order.
 
@@ -333,8 +333,14 @@ seen there at most 12 ``clk_ring`` cycles later.
   later rise cannot cancel: capture stops after the last word of the
   current raw line, every record that waits or is being cut is dropped
   and counted, the merge state is discarded, and packets already complete
-  in the patch FIFO are still sent. If ``enable`` is high once the stop
-  has completed, capture is armed again and starts at the next common sol.
+  in the patch FIFO are still sent. The stop completes in the cycle after
+  the last word of the current raw line, or at once when the request
+  arrives between lines. A common sol in that cycle or in the next three
+  does not start capture. If ``enable`` is high once the stop has
+  completed, capture is armed again and starts at the next common sol.
+  An error before a pending stop completes is counted and ends the stop
+  too. The block is then armed if ``enable`` is high and idle if it is
+  low.
 * ``OFFSET<c>`` is taken at each capture start (including a restart after
   an error), never while capture runs.
 * ``THRESHOLD<c>`` takes effect at an aligned line boundary. The line

@@ -156,9 +156,12 @@ cycles later, and the top writes the four rows, channel 0 first, into the
 patch FIFO. A packet is 33 FIFO writes; cuts follow back to back, so one
 packet every 33 cycles is cut while records wait.
 
-The patch FIFO holds 512 words. A packet becomes visible to the link only
-when its last word is written; a capture restart or stop discards a packet
-that is still being written, and its record counts as dropped.
+The patch FIFO holds 512 words. A cut has room when the committed words
+not yet read from the SRAM, plus 33 while a packet is being written, are at
+most 479. Up to five words already read wait ahead of the link. A packet
+becomes visible to the link only when its last word is written; a capture
+restart or stop discards a packet that is still being written, and its
+record counts as dropped.
 
 Partition interface
 -------------------

@@ -81,7 +81,7 @@ output_ns = [0.0, 2.5]
 scheme = "other"
 from = ["rst_pix_n", "rst_ring_n"]
 modes = ["shift", "capture"]
-reason = "in the test modes every reset is held inactive at its point of use, so the synchronizers only carry chain data"
+reason = "in the test modes test_mode holds every reset inactive at its point of use, and no synchronizer is on a chain"
 
 [[crossing]]
 scheme = "synchroniser"

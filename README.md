@@ -95,7 +95,7 @@ class. Release 1.3's figures are those of its own build (commit 5bf2311).
 | clock-pin slew at typical | 150 ps | 46.6 ps partition, 90.7 ps top | 106.8 ps, 111.5 ps (worse, see below) | partition and top |
 | clock-pin slew at slow (own reading) | none | 71.1 ps partition | 170.1 ps partition, 177.0 ps top | an sta session with the slow SPEF |
 | port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | 0.342 ns | top |
-| partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails** (+0.101 ns, one pin) | **fails**: output hold of `u_chan2/row_data[42]` at slow +0.108 ns, channel 3 insertion at slow -0.050 ns; every other class passes | `make check-views` |
+| partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails** (+0.101 ns, one pin) | **fails**: input hold of `u_chan3/cut_x[2]` at slow 0.123 ns better through the views, channel 3 insertion at slow 0.055 ns short; output hold and every other class pass | `make check-views` |
 | throughput `patch_cycles` | exactly 33 | 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 24 and 24 | 24 and 24 | both |
 | hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | 1.25%, 3.93% (worse, see below) | `make check-hold-buffers` |
