@@ -28,21 +28,34 @@ module pcu_config_cdc (
     .q     (config_acknowledge_ring)
   );
 
+  logic enable_low_seen;
+
   // the pixel side acts on a request within three clk_pix cycles, well before
   // the next clk_ring edge, so loading in ring reset needs no guard.
   assign config_load = ~config_request & ~config_acknowledge_ring;
 
+  // a load happens once per round of about seven clk_ring cycles, so enable
+  // (bit 0) can be cleared and set again between two loads. enable_low_seen
+  // records a low enable until the next load, and that load sends enable low
+  // for one round, so that every fall of enable reaches the pixel side. It
+  // resets set, since enable resets low.
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       config_request <= 1'b0;
+      enable_low_seen <= 1'b1;
     end else begin
       config_request <= ~config_acknowledge_ring;
+      if (config_load) begin
+        enable_low_seen <= 1'b0;
+      end else if (!ring_config[0]) begin
+        enable_low_seen <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk_ring) begin
     if (config_load) begin
-      config_held <= ring_config;
+      config_held <= {ring_config[96:1], ring_config[0] & ~enable_low_seen};
     end
   end
 
