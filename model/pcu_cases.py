@@ -8,7 +8,7 @@ import random
 import sys
 from pathlib import Path
 
-from pcu_model import (Defect, Fault, Segment, run_segment, LINE_PIXELS, NOT_CHECKED,
+from pcu_model import (Defect, Fault, Segment, run_segment, LINE_PIXELS, LINE_WORDS, NOT_CHECKED,
                        SOL_MISSING, SOL_EXTRA, VALID_LOW, READY_TOGGLE, READY_FILL_FIRST)
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -168,12 +168,43 @@ def framing():
 def config_traffic():
     first = [dot(4, 300, 60), dot(6, 800, 60), dot(9, 500, 60)]
     second = [dot(5, 200, 60), dot(5, 900, 60), dot(9, 10, 60)]
-    return [
+    segments = [
         Segment(lines=40, defects=first, offsets=((1, 200), (0, 0), (2, 0), (0, 37)),
                 thresholds=(60,) * 4),
         Segment(lines=24, defects=second, offsets=((0, 0), (3, 300), (0, 0), (1, 5)),
                 thresholds=(60, 80, 60, 45)),
     ]
+
+    # stop requests with 0 to 4 ring cycles between the writes; each segment
+    # has records sent before its stop, records released but incomplete at the
+    # stop and a record still open in its last line
+    def stopped(lines, offsets, word, gap, defects, gap_length=0):
+        return Segment(lines=lines, defects=defects, offsets=offsets, thresholds=(150,) * 4,
+                       gap_period=64 if gap_length else 0, gap_length=gap_length,
+                       stop_word=word, stop_gap=gap)
+
+    segments += [
+        stopped(11, ((0, 0),) * 4, word=6, gap=0,
+                defects=[dot(1, 100, 60), dot(2, 600, 60), dot(4, 300, 60),
+                         dot(7, 500, 60), dot(8, 200, 60), dot(10, 700, 60)]),
+        stopped(13, ((2, 0), (3, 0), (0, 5), (1, 100)), word=30, gap=1, gap_length=48,
+                defects=[dot(3, 40, 60), dot(4, 700, 60), dot(6, 300, 60),
+                         dot(9, 900, 60), dot(10, 150, 60), dot(12, 500, 60)]),
+        stopped(12, ((0, 0), (1, 1023), (0, 0), (0, 8)), word=3, gap=2,
+                defects=[dot(2, 1000, 60), dot(3, 10, 60), dot(5, 600, 60),
+                         dot(8, 100, 60), dot(9, 800, 60), dot(11, 400, 60)]),
+        stopped(14, ((3, 300), (0, 0), (2, 0), (0, 0)), word=20, gap=3, gap_length=48,
+                defects=[dot(4, 512, 60), dot(6, 64, 60),
+                         dot(10, 900, 60), dot(11, 333, 60), dot(13, 20, 60)]),
+        stopped(11, ((1, 0), (0, 0), (0, 512), (0, 0)), word=10, gap=4,
+                defects=[dot(1, 0, 60), dot(3, 1023, 60), dot(5, 450, 60),
+                         dot(7, 260, 60), dot(8, 880, 60), dot(10, 640, 60)]),
+    ]
+
+    last = [dot(3, 600, 60), dot(5, 80, 60), dot(8, 1000, 60)]
+    segments.append(Segment(lines=24, defects=last, offsets=((0, 37), (2, 0), (0, 0), (1, 0)),
+                            thresholds=(150,) * 4))
+    return segments
 
 
 def resets():
@@ -242,6 +273,18 @@ def check_quiet_tail(segment):
             raise ValueError(f"defect {defect} is in the last {QUIET_LINES} receiver lines")
 
 
+# the bench writes only the next segment's offsets before a stop request and
+# streams that segment without writing CONTROL again
+def check_stop(segments, number):
+    segment = segments[number]
+    if number + 1 == len(segments):
+        raise ValueError(f"segment {number + 1} ends with a stop request but no segment follows")
+    if segments[number + 1].thresholds != segment.thresholds:
+        raise ValueError(f"segment {number + 2} follows a stop request with other thresholds")
+    if not 0 <= segment.stop_word < LINE_WORDS:
+        raise ValueError(f"segment {number + 1} has a stop request at word {segment.stop_word}")
+
+
 def configuration_words(segment, exact):
     offsets = 0
     thresholds = 0
@@ -249,8 +292,13 @@ def configuration_words(segment, exact):
         offsets |= (line_offset << 10 | pixel_offset) << (13 * channel)
         thresholds |= segment.thresholds[channel] << (11 * channel)
     flags = (1 if exact else 2) | segment.ready_pattern << 4 | segment.ready_seed << 8
-    return [offsets, thresholds,
-            segment.lines << 48 | segment.gap_period << 32 | segment.gap_length << 16 | flags]
+    words = [offsets, thresholds]
+    if segment.stop_word is None:
+        words.append(segment.lines << 48 | segment.gap_period << 32 | segment.gap_length << 16 | flags)
+    else:
+        words.append(segment.lines << 48 | segment.gap_period << 32 | segment.gap_length << 16 | flags | 4)
+        words.append(segment.stop_word << 16 | segment.stop_gap)
+    return words
 
 
 def defect_word(d):
@@ -285,7 +333,10 @@ def render(name, segments, results):
         mode = "exact" if result.exact else "superset"
         starts = ", ".join(str(c.start_line) for c in result.captures)
         lines.append(f"// segment {number}, {mode}, capture starts at receiver line {starts}")
-        if result.exact:
+        if segment.stop_word is not None:
+            lines.append(f"// stop request at word {segment.stop_word} of receiver line {segment.lines - 1},"
+                         f" {segment.stop_gap} ring cycles between the writes")
+        elif result.exact:
             lines.append(f"// no record is open or waiting from receiver line {result.quiet_line}")
         lines += hexed(configuration_words(segment, result.exact))
         lines.append("// defects")
@@ -307,8 +358,11 @@ def build(name):
     scene, mode = CASES[name]
     segments = scene()
     results = []
-    for segment in segments:
-        check_quiet_tail(segment)
+    for number, segment in enumerate(segments):
+        if segment.stop_word is None:
+            check_quiet_tail(segment)
+        else:
+            check_stop(segments, number)
         result = run_segment(segment)
         if mode == "exact" and not result.exact:
             raise ValueError(f"{name}: a segment is not exact")

@@ -71,6 +71,12 @@ class Segment:
     ready_pattern: int = READY_ALWAYS
     ready_seed: int = 0
 
+    # enable written low at this word of the last line and high again after
+    # stop_gap ring cycles without a word, so capture stops at the segment end
+    # and drops the records that wait
+    stop_word: int = None
+    stop_gap: int = 0
+
     def pixel_shift(self, channel):
         line_offset, pixel_offset = self.offsets[channel]
         return LINE_PIXELS * line_offset + pixel_offset
@@ -110,7 +116,7 @@ def receiver_line(segment, channel, line):
 class Capture:
     start_line: int
     words: int
-    restarted: bool
+    flushed: bool
 
 
 def word_slots(segment):
@@ -180,7 +186,7 @@ def capture_runs(segment):
             words += 1
 
     if running:
-        captures.append(Capture(start_line, words, False))
+        captures.append(Capture(start_line, words, segment.stop_word is not None))
     return captures, counts
 
 
@@ -487,7 +493,7 @@ def capture_records(segment, capture):
     data = CaptureData(segment, capture)
     merge_low, merge_high = merge_progress(capture.words)
     releases, still_open = merge_capture(data, merge_high // LINE_WORDS + 1)
-    if still_open and not capture.restarted:
+    if still_open and not capture.flushed:
         raise ValueError("a record is still open when the segment stops")
     timings = [timing_of(r, segment.max_read_delay()) for r in releases]
     return data, [t for t in timings if released_before(t, merge_low, merge_high)]
@@ -511,7 +517,7 @@ def run_segment(segment):
             packet = packet_words(data, timing.release)
             listed.append(packet)
             fate = cut_fate(timing, merge_low, merge_high) if exact else None
-            if fate == "dropped" and capture.restarted:
+            if fate == "dropped" and capture.flushed:
                 drops += 1
             elif fate == "sent":
                 delivered.append(packet)

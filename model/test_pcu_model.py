@@ -250,7 +250,7 @@ def test_capture_check_order():
 
 def test_missing_sol_before_start_is_not_counted():
     captures, counts = model.capture_runs(flat_segment(faults=[Fault(model.SOL_MISSING, 2, 0)]))
-    assert [(c.start_line, c.restarted) for c in captures] == [(1, False)]
+    assert [(c.start_line, c.flushed) for c in captures] == [(1, False)]
     assert counts == {"framing_errors": 0, "valid_mismatches": 0}
 
 
@@ -287,6 +287,21 @@ def test_restart_drops_pending_record():
     assert [c.start_line for c in result.captures] == [1, 12, 23, 34, 45, 56]
     assert (result.framing_errors, result.valid_mismatches, result.drops) == (4, 1, 2)
     assert result.exact and len(result.packets) == 6
+
+
+def test_stop_request_drops_waiting_records():
+    dots = [(1, 100), (2, 600), (4, 300), (7, 500), (8, 200), (10, 700)]
+    defects = [Defect(0xF, 60, line, line, x, x) for line, x in dots]
+    stopped = flat_segment(defects=defects, lines=11, stop_word=6, stop_gap=1)
+    result = model.run_segment(stopped)
+    assert [(c.start_line, c.flushed) for c in result.captures] == [(0, True)]
+    assert [p[0] >> 21 & 0xFFFF for p in result.packets] == [1, 2, 4]
+
+    # the record of the last line is still open and is neither sent nor counted
+    assert result.exact and result.drops == 2 and result.records == 5
+
+    words = pcu_cases.configuration_words(stopped, True)
+    assert len(words) == 4 and words[2] & 0b111 == 0b101 and words[3] == 6 << 16 | 1
 
 
 def test_sparse_segment_is_exact_and_burst_is_not():

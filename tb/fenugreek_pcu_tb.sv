@@ -23,6 +23,7 @@ module fenugreek_pcu_tb;
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_ARMED = 2'd1;
   localparam logic [1:0] STATE_RUNNING = 2'd2;
+  localparam logic [1:0] STATE_STOPPING = 2'd3;
 
   // clocks
   real period_ns = 8.695;
@@ -119,6 +120,7 @@ module fenugreek_pcu_tb;
   logic [63:0] segment_offsets [MAX_SEGMENTS];
   logic [63:0] segment_thresholds [MAX_SEGMENTS];
   logic [63:0] segment_control [MAX_SEGMENTS];
+  logic [63:0] segment_stop [MAX_SEGMENTS];
   logic [63:0] segment_expect [MAX_SEGMENTS];
   int segment_defect_first [MAX_SEGMENTS];
   int segment_defect_count [MAX_SEGMENTS];
@@ -181,6 +183,8 @@ module fenugreek_pcu_tb;
       segment_offsets[s] = case_mem[at++];
       segment_thresholds[s] = case_mem[at++];
       segment_control[s] = case_mem[at++];
+      segment_stop[s] = '0;
+      if (segment_control[s][2]) segment_stop[s] = case_mem[at++];
 
       count = int'(case_mem[at++]);
       segment_defect_first[s] = defects;
@@ -224,6 +228,9 @@ module fenugreek_pcu_tb;
   function automatic int segment_gap_period(int s); return int'(segment_control[s][47:32]); endfunction
   function automatic int segment_gap_length(int s); return int'(segment_control[s][31:16]); endfunction
   function automatic bit segment_superset(int s); return segment_control[s][1] && !segment_control[s][0]; endfunction
+  function automatic bit segment_stopped(int s); return segment_control[s][2]; endfunction
+  function automatic int segment_stop_word(int s); return int'(segment_stop[s][31:16]); endfunction
+  function automatic int segment_stop_gap(int s); return int'(segment_stop[s][15:0]); endfunction
   function automatic int segment_ready_mode(int s); return int'(segment_control[s][7:4]); endfunction
   function automatic int segment_ready_seed(int s); return int'(segment_control[s][15:8]); endfunction
   function automatic int segment_packets(int s); return int'(segment_expect[s][15:0]); endfunction
@@ -275,6 +282,7 @@ module fenugreek_pcu_tb;
 
   // pixel drivers
   int stream_line = -1;
+  int stream_word = 0;
   bit stream_busy = 1'b0;
   bit stream_stop = 1'b0;
 
@@ -331,13 +339,17 @@ module fenugreek_pcu_tb;
     int sent = 0;
     int list[$];
 
+    // a segment after a stop request starts with its sol, so that a capture
+    // that failed to stop runs on into it instead of meeting a framing error
     stream_busy = 1'b1;
-    lead_in(LEAD_IN_WORDS);
+    if (s == 0 || !segment_stopped(s - 1)) lead_in(LEAD_IN_WORDS);
     for (int line = 0; line < line_count && !stream_stop; line++) begin
       stream_line = line;
+      stream_word = 0;
       select_defects(s, line, line + 9, list);
       for (int w = 0; w < 128; w++) begin
         if (period > 0 && sent > 0 && sent % period == 0) idle_cycles(length);
+        stream_word = w;
         drive_word(s, line, w, with_faults, list);
         sent++;
       end
@@ -783,7 +795,7 @@ module fenugreek_pcu_tb;
   endfunction
 
   // counter check
-  task automatic checkpoint(int first, int last);
+  task automatic checkpoint(int first, int last, logic [1:0] state);
     logic [15:0] values[16];
     int received = 0;
     int framing = 0;
@@ -819,7 +831,7 @@ module fenugreek_pcu_tb;
     if (values[ADDR_PACKETS] - base_packets != 16'(received))
       fail($sformatf("segments %0d to %0d: PACKETS rose by %0d, %0d packets received", first, last,
                      16'(values[ADDR_PACKETS] - base_packets), received));
-    expect_value("STATUS after the stop", values[ADDR_STATUS], 16'h0000);
+    expect_value("STATUS after the stop", values[ADDR_STATUS], 16'(state));
 
     $display("segments %0d to %0d: %0d packets received, DROPS +%0d, FRAMING_ERRORS +%0d, VALID_MISMATCHES +%0d",
              first, last, received, 16'(values[ADDR_DROPS] - base_drops),
@@ -857,12 +869,13 @@ module fenugreek_pcu_tb;
   endtask
 
   task automatic run_segment(int s);
+    if (segment_stopped(s)) fail($sformatf("segment %0d has a stop request, which only config_traffic makes", s));
     arm_segment(s);
     begin_stream(s);
     stream_segment(s, segment_lines(s), 1'b1);
     ready_hold = 1'b0;
     stop_and_drain();
-    checkpoint(s, s);
+    checkpoint(s, s, STATE_IDLE);
     link_owner = -2;
   endtask
 
@@ -941,6 +954,68 @@ module fenugreek_pcu_tb;
     ring_write(ADDR_CONTROL, 16'h0001);
   endtask
 
+  // stop request in the last line
+  task automatic wait_word(int line, int word);
+    while (stream_busy && (stream_line < line || (stream_line == line && stream_word < word))) @(posedge clk_pix);
+  endtask
+
+  task automatic stop_request(int s);
+    int lines = segment_lines(s);
+    int gap = segment_stop_gap(s);
+    int stopping = 0;
+    int reads = 0;
+    logic [15:0] value;
+    logic [31:0] words[$];
+    logic [31:0] seen[$];
+
+    // offsets of the next capture, written while this one runs
+    wait_line(1);
+    for (int c = 0; c < 4; c++)
+      words.push_back(ring_word(1'b1, ADDR_OFFSET0 + c, {3'd0, segment_offset(s + 1, c)}));
+    ring_burst(words, seen);
+
+    // enable low, then high again after gap ring cycles without a word
+    wait_word(lines - 1, segment_stop_word(s));
+    ring_seen.delete();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_word(1'b1, ADDR_CONTROL, 16'h0000);
+    ring_idle(gap);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_word(1'b1, ADDR_CONTROL, 16'h0001);
+    ring_idle(1);
+    @(posedge clk_ring);
+    #1;
+    if (ring_seen.size() != 2)
+      fail($sformatf("segment %0d: ring returned %0d words for the two writes of CONTROL", s, ring_seen.size()));
+    ring_seen.delete();
+    if (!stream_busy || stream_line != lines - 1)
+      fail($sformatf("segment %0d: the stop request was not written in line %0d", s, lines - 1));
+
+    // running, stopping until the line ends, then armed. Idle may come
+    // between, if the stop completes while the pixel side still sees enable low.
+    forever begin
+      ring_read(ADDR_STATUS, value);
+      if (value == 16'(STATE_STOPPING)) begin
+        stopping++;
+      end else if (value == 16'(STATE_ARMED) && stopping > 0) begin
+        break;
+      end else if (value != 16'(stopping > 0 ? STATE_IDLE : STATE_RUNNING)) begin
+        fail($sformatf("segment %0d: STATUS reads %h after the stop request, after %0d reads of stopping",
+                       s, value, stopping));
+        break;
+      end
+      if (++reads == 80) begin
+        fail($sformatf("segment %0d: STATUS still reads %h 80 reads after the stop request, after %0d reads of stopping",
+                       s, value, stopping));
+        break;
+      end
+    end
+    $display("segment %0d: stop request at word %0d of line %0d, %0d ring cycles between the writes, %0d reads of stopping",
+             s, segment_stop_word(s), lines - 1, gap, stopping);
+  endtask
+
   task automatic run_config_traffic();
     int first = 0;
     arm_segment(0);
@@ -949,10 +1024,17 @@ module fenugreek_pcu_tb;
       begin_stream(s);
       fork
         stream_segment(s, segment_lines(s), 1'b1);
-        register_traffic(s, has_next);
+        if (segment_stopped(s)) stop_request(s);
+        else register_traffic(s, has_next);
       join
       ready_hold = 1'b0;
-      if (has_next) begin
+
+      // enable is high again after a stop request, so the next segment starts without a write
+      if (segment_stopped(s)) begin
+        wait_drained();
+        checkpoint(first, s, STATE_ARMED);
+        first = s + 1;
+      end else if (has_next) begin
         logic [15:0] value;
         ring_idle(30);
         ring_read(ADDR_STATUS, value);
@@ -960,7 +1042,7 @@ module fenugreek_pcu_tb;
       end
     end
     stop_and_drain();
-    checkpoint(first, segment_count - 1);
+    checkpoint(first, segment_count - 1, STATE_IDLE);
     link_owner = -2;
   endtask
 
