@@ -185,8 +185,11 @@ Second review
      - serious
      - A cleared enable is latched as a stop request that a later set
        cannot cancel; the stop completes and flushes before the next
-       start loads the offsets.
-     - ``config_traffic``
+       start loads the offsets. The configuration transfer carries every
+       low enable written on the ring to the pixel domain for at least one
+       transfer round, however soon it is set again.
+     - ``config_traffic``, its stop requests with 0 to 4 ring cycles
+       between the writes of 0 and 1
 
 Found while writing the specification
 -------------------------------------
