@@ -329,7 +329,9 @@ The RW registers are copied to the pixel domain continuously; a write is
 seen there at most 12 ``clk_ring`` cycles later.
 
 * ``enable`` rising arms capture, which starts at the next common sol.
-  ``enable`` falling while capture runs is held as a stop request that a
+  A write of ``enable`` low always reaches the pixel domain, even when
+  ``enable`` is set again in the next ``clk_ring`` cycle. ``enable``
+  falling while capture runs is held as a stop request that a
   later rise cannot cancel: capture stops after the last word of the
   current raw line, every record that waits or is being cut is dropped
   and counted, the merge state is discarded, and packets already complete
