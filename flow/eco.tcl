@@ -50,7 +50,7 @@ set margin 0.1
 set top_level [llength [get_cells -quiet -filter "ref_name == pcu_chan" *]]
 set setup_margin [expr {$top_level ? 0.3 : 0.1}]
 set setup_moves "sizeup,swap,buffer"
-set before [pin_signatures]
+set signatures_before [pin_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -95,7 +95,7 @@ if {$top_level} {
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
     set target [expr {$top_mean - $partition_lead_ns}]
-    set before [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+    set partition_arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
     set last ""
     set stage 0
     while {$target - ([get_property [get_pins $name/clk] arrival_max_rise] + $insertion) > 0.05 && $stage < 12} {
@@ -126,7 +126,7 @@ if {$top_level} {
       $last swapMaster [[ord::get_db] findMaster $best_master]
     }
     puts [format "eco: %s registers at %.3f ns against the top's %.3f ns, %d stages, %.3f ns after them" \
-      $name $before $top_mean $stage [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]]
+      $name $partition_arrival $top_mean $stage [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]]
   }
   global_connect
 }
@@ -253,7 +253,7 @@ check_placement -verbose
 set after [pin_signatures]
 set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
