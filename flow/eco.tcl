@@ -131,6 +131,55 @@ if {$top_level} {
   global_connect
 }
 
+# Top port registers on routed parasitics. The clock-tree stage brings an
+# early port register towards its tree's mean on placement parasitics, and
+# routed, two output registers of the patch link came out 0.56 ns before
+# the mean at sign-off (func, slow) in the first release 1.5 build, against
+# 0.5 ns. Each top register on a port path that the slow corner clocks more
+# than port_early_ns before the mean of the pixel-clock registers gets
+# sg13g2_buf_2 stages before its clock pin until it is within
+# port_settle_ns of the mean. Setup and hold repair follow.
+if {$top_level} {
+  set port_early_ns 0.3
+  set port_settle_ns 0.2
+  set port_cells {}
+  foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
+                  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set port_registers 0
+  set delayed 0
+  foreach clock_pin [all_registers -clock_pins -clock clk_pix] {
+    set name [get_full_name [get_cells -of_objects $clock_pin]]
+    set pin [sta::sta_to_db_pin $clock_pin]
+    if {![dict exists $port_cells $name] || [[[$pin getInst] getMaster] isBlock]} continue
+    incr port_registers
+    set early [get_property $clock_pin arrival_max_rise]
+    if {$early >= $top_mean - $port_early_ns} continue
+    lassign [[$pin getInst] getLocation] x y
+    incr delayed
+    set stage 0
+    while {[get_property $clock_pin arrival_max_rise] < $top_mean - $port_settle_ns && $stage < 6} {
+      incr stage
+      set cell_name "port_delay_${delayed}_$stage"
+      set net [odb::dbNet_create $block "${cell_name}_net"]
+      $net setSigType CLOCK
+      set cell [odb::dbInst_create $block $port_master $cell_name]
+      $cell setLocation [expr {$x - $stage * [$port_master getWidth]}] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$cell findITerm X] connect $net
+    }
+    puts [format "eco: port register %s clocked at %.3f ns against a mean of %.3f ns, %d stages, now %.3f ns" \
+      $name $early $top_mean $stage [get_property $clock_pin arrival_max_rise]]
+  }
+  puts "eco: $delayed of $port_registers port registers delayed"
+  global_connect
+}
+
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
 }
