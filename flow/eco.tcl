@@ -135,16 +135,30 @@ if {$top_level} {
 # early port register towards its tree's mean on placement parasitics, and
 # routed, two output registers of the patch link came out 0.56 ns before
 # the mean at sign-off (func, slow) in the first release 1.5 build, against
-# 0.5 ns. Each top register on a port path that the slow corner clocks more
-# than port_early_ns before the mean of the pixel-clock registers gets
+# 0.5 ns, and two registers into a partition's configuration pins 0.53 ns
+# (make check-port-skew). Each top register on a path from or to a port of
+# the top or of a partition that the slow corner clocks more than
+# port_early_ns before the mean of the pixel-clock registers gets
 # sg13g2_buf_2 stages before its clock pin until it is within
 # port_settle_ns of the mean. Setup and hold repair follow.
 if {$top_level} {
   set port_early_ns 0.3
   set port_settle_ns 0.2
+  set partition_inputs {}
+  set partition_outputs {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pcu_chan" *]] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend partition_inputs $pin
+    } else {
+      lappend partition_outputs $pin
+    }
+  }
   set port_cells {}
   foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
-                  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat]] {
+                  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+                  [get_fanin -to $partition_inputs -startpoints_only -only_cells -flat] \
+                  [get_fanout -from $partition_outputs -endpoints_only -only_cells -flat]] {
     dict set port_cells [get_full_name $cell] 1
   }
   set port_master [[ord::get_db] findMaster sg13g2_buf_2]

@@ -15,37 +15,32 @@ five shift groups.
 
 ![the routed top fenugreek_pcu](runs/fenugreek_pcu_release.png)
 
-Release 1.4. Both levels give **SIGNOFF PASS** in the sign-off command,
-recorded and at the release bars. At the full-load workload the partition
-takes 35.99 mW (43.02 mW in release 1.3) and the block 183.5 mW
-(226.96 mW), 16% and 19% less, because both clock trees were rebuilt from
-their sinks with small buffers (the power record of release 1.3 and the
-release 1.4 run record). One own check fails and is listed in
-`signoff/pending`: `make check-views` (see the weaknesses).
+Release 1.5. Both levels give **SIGNOFF PASS** in the sign-off command,
+recorded and at the release bars. A write of `CONTROL.enable` low now
+reaches the capture control however soon `enable` is set again, so a stop
+request is never lost, and `make flat-timing` fails on a negative slack.
+At the full-load workload the partition takes 35.99 mW and the block
+183.41 mW. One own check fails and is listed in `signoff/pending`:
+`make check-views` (see the weaknesses).
 
-The release 1.4 build is a clean checkout of commit 74430e0, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record`. Its partition sign-off run
-found a hold miss from a scan input in capture mode; commit 5f419b2 was
-pulled into the same checkout, and the stages whose inputs changed (the
-partition from its ECO, the top from placement) ran again. The top's
-sign-off run then found one SRAM output 0.1 fF over its capacitance limit;
-commits d86c2aa and fed00e9 were pulled and the top ran again from its ECO.
-On that result `make check-port-skew` failed in the functional mode at the
-slow corner (the partitions' lead, set on placement parasitics, came out
-0.65 ns routed); commit 28c6638 sets the lead again in the top's ECO on
-routed parasitics, and the top ran again from its ECO. The sign-off runs
-(`--record`) and the own checks ran on that result, and
-`signoff run signoff/NAME.toml --release` afterwards. On this machine the
-partition took about 27 minutes to its views, the top about 40 minutes to
-GDS and 15 to 20 minutes for each ECO rerun, the partition's sign-off run
-8 minutes and the top's 24, and the own checks about 36 minutes, most of
-them beside the top's sign-off run. `make handoff` built the views from
-the build. The files of this commit are those of 28c6638 apart from the
-run records, the documents, the results document's generator
-(`flow/results.py`), the pending list and the layout pictures. The die is 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of
-the core utilized at synthesis.
+The release 1.5 build is a clean checkout of commit 03fd162, built by
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`, and
+`signoff run signoff/NAME.toml --release` ran after it on the same build.
+Its partition is that of release 1.4, stage for stage; the top was laid
+out again from synthesis with the new RTL. The first sign-off run of that
+build found two top misses caused by its ECO, and commits 1d35bd6 and
+03fd162 were pulled into the same checkout, after which the top ran again
+from its ECO (see the release 1.5 run record). On this machine the
+partition took about 27 minutes to its views, the top about 30 minutes to
+GDS and 10 minutes for an ECO rerun, the partition's sign-off run
+8 minutes and the top's 45 with the own checks beside it, and the own
+checks about OWN_MINUTES minutes. `make handoff` built the views from the
+build. The files of this commit are those of 03fd162 apart from the run
+records, the documents and the layout pictures. The die is
+6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of the core utilized at
+synthesis.
 
-The partition `pcu_chan` is **signed off**: in the release 1.4 build its
+The partition `pcu_chan` is **signed off**: in the release 1.5 build its
 recorded run gives SIGNOFF PASS with 27 checks passed, and its release
 run SIGNOFF PASS with 28. It meets setup by 0.632 ns and hold by 0.109 ns
 at every corner and mode, IR drop of 0.403% (VDD) and 0.426% (VSS)
@@ -55,14 +50,13 @@ antennas. Its bench has 12 runs, with 100% of lines and branches and 28 of
 equivalent at its ports in functional mode. Its RTL is that of release
 1.3.
 
-The top `fenugreek_pcu` is **signed off**: in the release 1.4 build its
+The top `fenugreek_pcu` is **signed off**: in the release 1.5 build its
 recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
 SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
-(0.541% and 0.523% against 1.0%), setup (+0.197 ns func, +1.391 ns shift
-and capture) and hold (+0.074 ns) in every mode and corner, equivalence,
-gate-level simulation and the outline goals. Its RTL is that of release
-1.3. Clock gates for its idle register groups are on the branch
-`clock-gates`, not in this release.
+(TOP_IR against 1.0%), setup (+0.212 ns func, +1.692 ns shift and
+capture) and hold (+0.065 ns) in every mode and corner, equivalence,
+gate-level simulation and the outline goals. Clock gates for its idle
+register groups are on the branch `clock-gates`, not in this release.
 
 ## Targets and results
 
