@@ -58,7 +58,7 @@ TAP_TYPES = {"CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 BUFFER_NAMES = (
     (r"_\d+_|.*\$.*", "synth_buffer"),
     (r"hold\d+|sync_hold_\d+|scan_hold_\d+", "hold"),
-    (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|.+_lead_delay_\d+|.+_clock_feed|sram_clock_.+|port_clock_\d+", "clock"),
+    (r"clkbuf_.+|clkload\d+|delaybuf_.+|group_delay_.+|.+_clock_delay_\d+|.+_lead_delay_\d+|.+_clock_feed|sram_clock_.+|port_clock_\d+|port_delay_\d+_\d+", "clock"),
     (r"input\d+|output\d+|input_\w+|output_\w+|port_buffer_.+|pixel_port_\d+|pixel_branch_\d+", "port"),
     (r"detour_\d+|band_junction_\d+", "detour"),
     (r"(wire|place|fanout|load_slew|max_length|max_cap|rebuffer|split|clone|sram_output_)\d+", "repair"),
