@@ -472,7 +472,8 @@ and the release 1.4 run record.
        at the slow corner, and partition pins fed early where the tree
        reaches them late. The partitions' leads, which came out 0.65 ns
        routed against 0.3 ns set on placement parasitics, are set again in
-       the top's ECO on routed parasitics (port-register skew 0.423 ns).
+       the top's ECO on routed parasitics, with the early port registers
+       of the top (port-register skew 0.422 ns in release 1.5).
      - sign-off power and clocks (clock-pin slew), ``make power-record``,
        ``make check-port-skew``, ``make flat-timing``
    * - P2

@@ -415,15 +415,15 @@ the top's core (synthesis of the frozen RTL):
      - 3,899,389 um2
 
 The plan put the design at about 77,000 cells as placed. Synthesis of the
-frozen RTL gives 12,609 cells in a partition and 18,887 at the top, 69,323
-in all with the partition counted four times. The release 1.4 build's
-final databases hold 15,147 and 25,981 standard cells, 86,569 in all
+RTL gives 12,609 cells in a partition and 18,876 at the top, 69,312
+in all with the partition counted four times. The release 1.5 build's
+final databases hold 15,147 and 25,900 standard cells, 86,488 in all
 (fill, antenna diodes, SRAMs and partitions left out), so the design holds
-about 87,000 cells as placed, 12% above the plan. Logic and flip-flops are
-unchanged from synthesis. The growth is 13,279 timing-repair buffers,
-2,454 tie cells (ties of one kind within 40 um share a cell, eight pins at
-most), 2,425 clock-tree cells, 1,888 hold buffers, 1,223 port buffers and
-947 SRAM detours and band junctions, less 4,960 synthesis buffers that
+about 86,000 cells as placed, 12% above the plan. Logic and flip-flops are
+unchanged from synthesis. The growth is 13,187 timing-repair buffers,
+2,461 tie cells (ties of one kind within 40 um share a cell, eight pins at
+most), 2,477 clock-tree cells, 1,839 hold buffers, 1,223 port buffers and
+959 SRAM detours and band junctions, less 4,960 synthesis buffers that
 the floorplan removes. The results document gives the count by class for
 each build.
 

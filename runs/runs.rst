@@ -442,3 +442,48 @@ partitions.
      - 0
      - 458,484 um2
      - `Release 1.4 <release_1_4.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.5 build, first sign-off run: setup -0.007 ns (merge loop) and port skew 0.560 ns after the ECO routed every net again; stopped
+     - -0.007 ns
+     - -0.007 ns
+     - 
+     - 0
+     - 0
+     - 
+     - `Release 1.5 <release_1_5.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.5 build, ECO rerouting only changed nets (1d35bd6), recorded sign-off run: port skew 0.563 ns (clocks); make check-port-skew fails (0.533 ns)
+     - +0.239 ns
+     - 0
+     - +0.064 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 456,780 um2
+     - `Release 1.5 <release_1_5.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.5 build, ECO delaying early top port registers (03fd162), recorded sign-off run: SIGNOFF PASS (29 passed); make check-port-skew fails (0.533 ns, partition configuration pins)
+     - +0.212 ns
+     - 0
+     - +0.065 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 456,884 um2
+     - `Release 1.5 <release_1_5.rst>`_
+   * - ``pcu_chan``
+     - release 1.5 build, recorded and release sign-off runs: SIGNOFF PASS (27 and 28 passed); layout of release 1.4
+     - +0.632 ns
+     - 0
+     - +0.109 ns (fast, func and capture)
+     - 0
+     - 0
+     - 220,217 um2
+     - `Release 1.5 <release_1_5.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.5 build (bf1d0b0), recorded and release sign-off runs: SIGNOFF PASS (29 and 30 passed)
+     - +0.243 ns
+     - 0
+     - +0.071 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 457,369 um2
+     - `Release 1.5 <release_1_5.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 fenugreek_pcu,bench_patch_cycles,33
-fenugreek_pcu,cell_area_um2,458484
+fenugreek_pcu,cell_area_um2,457369
 fenugreek_pcu,core_area_um2,7.46246e+06
 fenugreek_pcu,die_area_um2,7.6515e+06
-fenugreek_pcu,excepted_endpoints,358
+fenugreek_pcu,excepted_endpoints,364
 fenugreek_pcu,exceptions,19
-fenugreek_pcu,hold_slack_ns,0.07385
+fenugreek_pcu,hold_slack_ns,0.070688
 fenugreek_pcu,max_delays_ns,8
 fenugreek_pcu,period_ns,8.695
-fenugreek_pcu,power_mw,183.505
-fenugreek_pcu,setup_slack_ns,0.196757
-fenugreek_pcu,synth_cells,18887
-fenugreek_pcu,timed_endpoints,27335
-fenugreek_pcu,wire_length_um,2.5436e+06
+fenugreek_pcu,power_mw,183.559
+fenugreek_pcu,setup_slack_ns,0.242948
+fenugreek_pcu,synth_cells,18876
+fenugreek_pcu,timed_endpoints,27346
+fenugreek_pcu,wire_length_um,2.51177e+06
 pcu_chan,cell_area_um2,220217
 pcu_chan,core_area_um2,1.28359e+06
 pcu_chan,die_area_um2,1.29781e+06

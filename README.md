@@ -23,20 +23,23 @@ At the full-load workload the partition takes 35.99 mW and the block
 183.41 mW. One own check fails and is listed in `signoff/pending`:
 `make check-views` (see the weaknesses).
 
-The release 1.5 build is a clean checkout of commit 03fd162, built by
-`make signoff THREADS=8 SIGNOFF_ARGS=--record`, and
-`signoff run signoff/NAME.toml --release` ran after it on the same build.
-Its partition is that of release 1.4, stage for stage; the top was laid
-out again from synthesis with the new RTL. The first sign-off run of that
-build found two top misses caused by its ECO, and commits 1d35bd6 and
-03fd162 were pulled into the same checkout, after which the top ran again
-from its ECO (see the release 1.5 run record). On this machine the
+The release 1.5 build began as a clean checkout of commit 384e701, built
+by `make signoff THREADS=8 SIGNOFF_ARGS=--record`. Its partition is that
+of release 1.4, stage for stage; the top was laid out again from
+synthesis with the new RTL. Its first sign-off run and own checks found
+three top misses that came from the ECO, and commits 1d35bd6, 03fd162 and
+bf1d0b0 were pulled in, the last two into a fresh checkout of 03fd162
+that took over the build folder. Each time only the stages whose inputs
+changed ran again (the ECO of both levels, whose partition result came
+out the same, and the top's later stages), and `make signoff` ran in full
+on the result (see the release 1.5 run record).
+`signoff run signoff/NAME.toml --release` ran afterwards on the same
+build, and `make handoff` built the views from it. On this machine the
 partition took about 27 minutes to its views, the top about 30 minutes to
-GDS and 10 minutes for an ECO rerun, the partition's sign-off run
-8 minutes and the top's 45 with the own checks beside it, and the own
-checks about OWN_MINUTES minutes. `make handoff` built the views from the
-build. The files of this commit are those of 03fd162 apart from the run
-records, the documents and the layout pictures. The die is
+GDS and 15 minutes for an ECO rerun, the partition's sign-off run
+8 minutes and the top's 40, and the own checks about 40 minutes.
+The files of this commit are those of bf1d0b0 apart from the run records,
+the documents, the results document and the layout pictures. The die is
 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of the core utilized at
 synthesis.
 
@@ -53,58 +56,65 @@ equivalent at its ports in functional mode. Its RTL is that of release
 The top `fenugreek_pcu` is **signed off**: in the release 1.5 build its
 recorded run gives SIGNOFF PASS with 29 checks passed, and its release run
 SIGNOFF PASS with 30: DRC, LVS, antennas, electrical, clocks, IR drop
-(TOP_IR against 1.0%), setup (+0.212 ns func, +1.692 ns shift and
-capture) and hold (+0.065 ns) in every mode and corner, equivalence,
+(0.473% and 0.514% against 1.0%), setup (+0.243 ns func, +1.689 ns shift
+and capture) and hold (+0.071 ns) in every mode and corner, equivalence,
 gate-level simulation and the outline goals. Clock gates for its idle
 register groups are on the branch `clock-gates`, not in this release.
 
 ## Targets and results
 
-Figures are from the release 1.4 build: the sign-off command's recorded
+Figures are from the release 1.5 build: the sign-off command's recorded
 runs (`signoff run signoff/NAME.toml --record`), its release runs
 (`--release`, after the build) and the own checks that `make signoff`
 runs. `runs/signoff.csv` holds the recorded figures, and the results
 document gives every mode and corner, the power by group and the cells by
-class. Release 1.3's figures are those of its own build (commit 5bf2311).
+class. Release 1.4's figures are those of its own build (commit 28c6638).
 
-| Target | Limit | Release 1.3 | Release 1.4 | Run |
+| Target | Limit | Release 1.4 | Release 1.5 | Run |
 |---|---|---|---|---|
-| power, `pcu_chan`, at the workload | 36.5 mW (15% below release 1.3) | 43.02 mW | 35.99 mW | partition, power |
-| power, `fenugreek_pcu`, at the workload | 193 mW (15% below release 1.3) | 226.96 mW | 183.50 mW | top, power |
-| clock network power | none | 10.63 mW partition, 28.06 mW top | 3.64 mW, 12.86 mW | partition and top, power |
+| power, `pcu_chan`, at the workload | 36.5 mW (15% below release 1.3) | 35.99 mW | 35.99 mW (same layout) | partition, power |
+| power, `fenugreek_pcu`, at the workload | 193 mW (15% below release 1.3) | 183.50 mW | 183.56 mW (worse by 0.06 mW, see below) | top, power |
+| clock network power | none | 3.64 mW partition, 12.86 mW top | 3.64 mW, 12.93 mW | partition and top, power |
 | outline | 5:1 die of 7.56 to 7.72 mm2 at 53% | 6,171.36 x 1,239.84 um, 52.3% | unchanged | top, goals |
-| cells as placed | about 77,000 and 20 SRAMs (plan) | 96,955 | 86,569 standard cells (4 x 15,147 + 25,981) and 20 SRAMs, 12% over the plan | results document (cell count) |
-| `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.527 ns | +0.632 ns (capture, slow); +0.669 ns (func, slow) | partition |
-| hold, `pcu_chan` | slack 0 at every corner | +0.033 ns | +0.109 ns (func and capture, fast) | partition |
-| IR drop, `pcu_chan`, functional | 0.6% | 0.516% VDD, 0.542% VSS | 0.403% VDD, 0.426% VSS | partition |
+| cells as placed | about 77,000 and 20 SRAMs (plan) | 86,569 standard cells (4 x 15,147 + 25,981) and 20 SRAMs | 86,488 standard cells (4 x 15,147 + 25,900) and 20 SRAMs, 12% over the plan | results document (cell count) |
+| `clk_pix` setup, `pcu_chan` | slack 0 at 8.695 ns | +0.632 ns (capture, slow); +0.669 ns (func, slow) | unchanged | partition |
+| hold, `pcu_chan` | slack 0 at every corner | +0.109 ns (func and capture, fast) | unchanged | partition |
+| IR drop, `pcu_chan`, functional | 0.6% | 0.403% VDD, 0.426% VSS | unchanged | partition |
 | DRC, LVS, antennas, `pcu_chan` | clean | clean | clean | partition |
 | bench, coverage, mutants, `pcu_chan` release bars | 85% and 70% of mutants, 90% coverage | 100% / 100%, 93.3% and 100% | unchanged (same RTL) | partition, `--release` |
-| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 99.4% / 99.2%, 86.7% and 95% | unchanged (same RTL) | top, `--release` |
+| bench, coverage, mutants, top release bars | 85% and 70% of mutants, 90% coverage | 99.4% / 99.2%, 86.7% and 95% | 99.4% / 99.2%, 86.7% and 95% | top, `--release` |
 | mutant survivors | a test, or a proof where no port can differ | 5 proved, 2 open | unchanged | `make mutant-proofs` |
-| setup, top | slack 0 at 8.695 ns | +0.179 ns func, +1.721 ns shift and capture | +0.197 ns func, +1.391 ns shift and capture (slow) | top |
-| hold, top | slack 0 | +0.074 ns | +0.074 ns (shift and capture, fast); +0.086 ns (func, fast) | top |
-| IR drop, top, functional | 1.0% | 0.666% VDD, 0.690% VSS | 0.541% VDD, 0.523% VSS | top |
+| setup, top | slack 0 at 8.695 ns | +0.197 ns func, +1.391 ns shift and capture | +0.243 ns func, +1.689 ns shift and capture (slow) | top |
+| hold, top | slack 0 | +0.074 ns (shift and capture, fast); +0.086 ns (func, fast) | +0.071 ns (shift and capture, fast, worse by 3 ps, see below); +0.087 ns (func, fast) | top |
+| IR drop, top, functional | 1.0% | 0.541% VDD, 0.523% VSS | 0.473% VDD, 0.514% VSS | top |
 | DRC, LVS, antennas, top | clean | clean | clean | top |
 | electrical, top | every switching port buffered; Liberty limits | no miss | no miss | top |
-| clock-pin slew at typical | 150 ps | 46.6 ps partition, 90.7 ps top | 106.8 ps, 111.5 ps (worse, see below) | partition and top |
-| clock-pin slew at slow (own reading) | none | 71.1 ps partition | 170.1 ps partition, 177.0 ps top | an sta session with the slow SPEF |
-| port budgets and port skew (sign-off) | 0.5 ns | 0.390 ns | 0.342 ns | top |
-| partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails** (+0.101 ns, one pin) | **fails**: input hold of `u_chan3/cut_x[2]` at slow 0.123 ns better through the views, channel 3 insertion at slow 0.055 ns short; output hold and every other class pass | `make check-views` |
+| clock-pin slew at typical | 150 ps | 106.8 ps partition, 111.5 ps top | 106.8 ps, 109.0 ps | partition and top |
+| clock-pin slew at slow (own reading) | none | 170.1 ps partition, 177.0 ps top | 170.1 ps partition; top not read | an sta session with the slow SPEF |
+| port budgets and port skew (sign-off) | 0.5 ns | 0.342 ns | 0.284 ns | top |
+| partition views against flat timing | 0.1 ns per class and pin, 0.05 ns on insertion | **fails**: input hold of `u_chan3/cut_x[2]` at slow 0.123 ns better through the views, channel 3 insertion at slow 0.055 ns short; output hold and every other class pass | **fails**: input hold of `u_chan1/cut_line[3]` at slow 0.126 ns better through the views, channel 1 insertion at slow 0.061 ns short and channel 0 0.051 ns; output hold and every other class pass | `make check-views` |
 | throughput `patch_cycles` | exactly 33 | 33 | 33 | top bench, workload run |
 | gate-level runs | all pass | 24 and 24 | 24 and 24 | both |
-| hold buffers | under 10% of cell area | 1.06% `pcu_chan`, 3.03% top | 1.25%, 3.93% (worse, see below) | `make check-hold-buffers` |
-| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.181% / 0.199%, 0.246% / 0.284% | 0.152% VDD, 0.131% VSS partition (x1.25: 0.190%, 0.163%); 0.196% VDD, 0.208% VSS top (x1.25: 0.245%, 0.260%) | `make check-ir-shift` |
+| hold buffers | under 10% of cell area | 1.25% `pcu_chan`, 3.93% top | 1.25%, 3.76% | `make check-hold-buffers` |
+| IR drop in shift at 1.25 times | 0.75% partition, 1.25% top | 0.190% / 0.163% partition, 0.245% / 0.260% top (x1.25) | 0.190% VDD / 0.163% VSS partition, 0.213% / 0.232% top (x1.25) | `make check-ir-shift` |
 | TopMetal2 | none drawn | none | none | `make check-tm2` |
 | supply taps | five per rail on the centreline | pass | pass | `make check-taps` |
-| scan shift through every chain | passes | 88,354 bits | 88,354 bits | `make scan-sim` |
-| divider from every state | settles in 5 cycles | 32 of 32, at most 4 | 32 of 32 in each of three seeds, at most 4 | `make scan-random` |
+| scan shift through every chain | passes | 88,354 bits | 88,358 bits (one flop more) | `make scan-sim` |
+| divider from every state | settles in 5 cycles | 32 of 32 in each of three seeds, at most 4 | 32 of 32 in each of three seeds, at most 4 | `make scan-random` |
 | four-state after reset | no X at outputs and registers | passes | passes | `make fourstate` |
-| flat timing | slack 0 | setup +0.179 ns, hold +0.074 ns | setup +0.197 ns (func, slow), hold +0.074 ns (every mode, fast) | `make flat-timing` |
-| port-register skew across the levels | 500 ps (func) | 0.483 ns | 0.423 ns (func, slow); passes in every mode at slow and fast | `make check-port-skew` |
+| flat timing | slack 0 in every mode and corner; the target fails otherwise | setup +0.197 ns (func, slow), hold +0.074 ns (every mode, fast) | setup +0.243 ns (func, slow), hold +0.076 ns (func, fast) | `make flat-timing` |
+| port-register skew across the levels | 500 ps (func) | 0.423 ns (func, slow) | 0.422 ns (func, slow); passes in every mode at slow and fast | `make check-port-skew` |
 | shift-group share | 25% per edge | at most 23.0% | at most 23.0% (unchanged) | stitching stage |
 
 "partition" and "top" are the recorded runs `signoff run signoff/pcu_chan.toml --record` and
-`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.4 build.
+`signoff run signoff/fenugreek_pcu.toml --record` of the release 1.5 build.
+
+The top's power rose by 0.06 mW and its clock network by 0.07 mW because
+the ECO now delays 19 early port registers with `sg13g2_buf_2` stages on
+their clocks. The top's worst hold path in the test modes at the fast
+corner runs from the pixel input `pix3_valid` into `u_chan3`; its slack
+rests on the partition's clock lead, which the ECO sets again on each
+build, and came 3 ps lower than in release 1.4.
 
 ## Layout of the repository
 
@@ -167,7 +177,9 @@ The project's own checks cover what the sign-off command does not measure:
 TopMetal2 shapes (the kit's TM2.bR itself is in the DRC deck that the
 sign-off command runs), hold-buffer area, the supply taps of both levels,
 static IR in scan shift from a gate-level shift simulation, port-register
-skew across the levels, flat timing of both levels in sta, the partition's
+skew across the levels, flat timing of both levels in sta (`make flat-timing`
+fails on a negative setup or hold slack in any mode and corner, or on a
+missing summary), the partition's
 timing views against flat timing on every boundary class (`check-views`,
 0.1 ns, seen to fail on the nominal views of release 1.2), equivalence
 proofs of the mutants that no bench can observe (`mutant-proofs`), a scan
@@ -178,30 +190,45 @@ limit, so no own clock-slew check applies.
 ## Open items and known weaknesses
 
 `signoff/pending` holds one row, the own check `check-views`, which the
-sign-off command does not read. The items below
+sign-off command does not read. Its reason gives the figures of release
+1.4; those of release 1.5 are below. The items below
 are weaknesses, named so that they are not mistaken for margins.
 
-- Partition clock leads. The clock-tree stage still sets each partition's
-  lead on placement parasitics, and routed it came out about 0.65 ns at the
-  slow corner against 0.3 ns, so that the partitions' port registers
-  arrived up to 1.145 ns before the top's mean. The top's ECO now sets the
-  lead again on routed parasitics (0.1 ns at the slow corner, 4 to 9 delay
-  stages a partition), which brought the worst port-register skew to
-  0.423 ns. A change to the tree that moves the partitions' insertion
-  needs `make check-port-skew` on the routed build.
+- Partition clock leads and port registers. The clock-tree stage sets
+  each partition's lead and rehangs early port registers on placement
+  parasitics, and routed the lead came out about 0.65 ns at the slow
+  corner against 0.3 ns, and some port registers over 0.5 ns early. The
+  top's ECO sets both again on routed parasitics: the lead at 0.1 ns
+  (5 to 10 delay stages a partition) and 2 to 4 `sg13g2_buf_2` stages on
+  the clock of each top register on a port path that sits more than
+  0.3 ns early (19 registers in the release 1.5 build). The worst
+  port-register skew is then 0.422 ns (func, slow). The ECO keeps its own copy of the
+  port-register search, which differs from the clock-tree stage's (it
+  follows any logic, and includes the partitions' pins), so the two can
+  disagree on which registers count. A change to the tree needs
+  `make check-port-skew` on the routed build.
 - Partition views, a listed miss. A view's hold checks are written
   without the 5% derates (derated, they put delay cells into the north row
   and global routing overflowed in release 1.3), so input hold reads better
-  through the views than flat: by 0.123 ns on `u_chan3/cut_x[2]` at the
-  slow corner in the release 1.4 build, against 0.1 ns. A view also has one
-  insertion for all four instances, and channel 3's registers sit 0.055 ns
-  later than it at the slow corner, against 0.05 ns. Output hold, which
-  failed in release 1.3 (0.101 ns), passes now (0.028 ns at slow, 0.033 ns
-  at fast): the partitions are clocked later, so fewer output pins come
+  through the views than flat: by 0.126 ns on `u_chan1/cut_line[3]` at the
+  slow corner in the release 1.5 build, against 0.1 ns. A view also has one
+  insertion for all four instances, and the registers of channels 1 and 0
+  sit 0.061 ns and 0.051 ns later than it at the slow corner, against
+  0.05 ns. The flat insertions of the four instances differ by up to
+  0.016 ns with the lead stages before each clock pin (not traced
+  further). Output hold, which failed in
+  release 1.3 (0.101 ns), passes now (0.001 ns at slow, 0.035 ns at fast):
+  the partitions are clocked later, so fewer output pins come
   within 1.0 ns of failing. A view has one clock-to-output arc, from the
   longest path. Paths from the top's ports are not compared, since the
   port budgets count from a register that differs between the two
   sessions; flat timing covers them.
+- The stop-request test of `config_traffic` tries each gap of 0 to 4
+  ring cycles between the two writes at one timing only, and release 1.4
+  lost the stop there for gaps of 0, 2 and 3 but not 1 and 4, since that
+  depends on where the writes fall in the transfer round. A stop request
+  between lines, a common sol within three cycles of a stop and an error
+  while a stop is pending are specified but not tested.
 - Clock gating is open. The top's idle groups (1.3% to 8% of cycles) are
   gated on the branch `clock-gates`, but there the top's drawn mutants fall
   to 25 of 30: the inverted clock of a pending entry's gate changes no
@@ -209,11 +236,13 @@ are weaknesses, named so that they are not mistaken for margins.
   4 to 5 mW; no layout of it was run. The partition's registers load in
   most cycles and were not gated.
 - The clock trees are slower than in release 1.3: clock-pin slew at
-  typical is 106.8 ps in the partition and 111.5 ps at the top (46.6 ps
-  and 90.7 ps before), 170 to 177 ps at the slow corner, within the
+  typical is 106.8 ps in the partition and 109.0 ps at the top (46.6 ps
+  and 90.7 ps in release 1.3), 170 ps in the partition at the slow corner
+  (177 ps at the top in release 1.4; not read for release 1.5), within the
   150 ps limit at typical. The leaves are `sg13g2_buf_2` and the trunk
   `sg13g2_buf_4`, which is where the power went. Insertion rose with them,
-  and the top's hold buffers rose from 3.03% to 3.93% of its cell area.
+  and the top's hold buffers rose from 3.03% of its cell area in release
+  1.3 to 3.76%.
 - The partition keeps its 400 um length limit in the routing stage's
   repair, 944 buffers on 605 nets and about 0.5 mW. Three repairs at the
   cause (a capacitance margin alone, a 700 um limit, a halved limit on the
@@ -225,13 +254,14 @@ are weaknesses, named so that they are not mistaken for margins.
 - Pixel input hold. The nets from the pixel ports into the partitions are
   kept out of the flow's hold repair, since the north row has no room for
   delay cells; their hold rests on the partitions' clock lead and is
-  judged by sign-off (+0.086 ns or more at the fast corner in every mode
-  in the release 1.4 build) and by flat timing.
+  judged by sign-off (+0.071 ns from `pix3_valid` at the fast corner in
+  the test modes in the release 1.5 build) and by flat timing.
 - Top setup. The worst paths run from the merge unit's compare logic in
   the band between the merge tables to queue registers in both logic
-  columns, 7 of the 20 worst across the SRAM column in release 1.3 (the
-  paths were not read again for release 1.4, which meets setup by
-  0.197 ns). Moving those
+  columns, 7 of the 20 worst across the SRAM column in release 1.3. In
+  release 1.5 the worst, at +0.243 ns, runs from `u_merge.record_peak[22]`
+  to `u_merge.queue_entry[1][4]`; the other paths were not read again.
+  Moving those
   registers to one side, or a copy of the select driver for each column,
   was not tried. The ECO's buffer move runs again but found no buffer to
   insert.
