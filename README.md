@@ -20,7 +20,7 @@ recorded and at the release bars. A write of `CONTROL.enable` low now
 reaches the capture control however soon `enable` is set again, so a stop
 request is never lost, and `make flat-timing` fails on a negative slack.
 At the full-load workload the partition takes 35.99 mW and the block
-183.41 mW. One own check fails and is listed in `signoff/pending`:
+183.56 mW. One own check fails and is listed in `signoff/pending`:
 `make check-views` (see the weaknesses).
 
 The release 1.5 build began as a clean checkout of commit 384e701, built
@@ -32,14 +32,16 @@ bf1d0b0 were pulled in, the last two into a fresh checkout of 03fd162
 that took over the build folder. Each time only the stages whose inputs
 changed ran again (the ECO of both levels, whose partition result came
 out the same, and the top's later stages), and `make signoff` ran in full
-on the result (see the release 1.5 run record).
+on the result, where it fails only on `check-views` (see the release 1.5
+run record).
 `signoff run signoff/NAME.toml --release` ran afterwards on the same
 build, and `make handoff` built the views from it. On this machine the
 partition took about 27 minutes to its views, the top about 30 minutes to
 GDS and 15 minutes for an ECO rerun, the partition's sign-off run
 8 minutes and the top's 40, and the own checks about 40 minutes.
 The files of this commit are those of bf1d0b0 apart from the run records,
-the documents, the results document and the layout pictures. The die is
+the documents, the results document and its generator (`flow/results.py`),
+and the layout pictures. The die is
 6,171.36 x 1,239.84 um (4.98:1, 7.651 mm2), 52.3% of the core utilized at
 synthesis.
 
