@@ -192,9 +192,9 @@ limit, so no own clock-slew check applies.
 ## Open items and known weaknesses
 
 `signoff/pending` holds one row, the own check `check-views`, which the
-sign-off command does not read. Its reason gives the figures of release
-1.4; those of release 1.5 are below. The items below
-are weaknesses, named so that they are not mistaken for margins.
+sign-off command does not read; its figures are those of the release 1.5
+build. The items below are weaknesses, named so that they are not
+mistaken for margins.
 
 - Partition clock leads and port registers. The clock-tree stage sets
   each partition's lead and rehangs early port registers on placement
@@ -218,17 +218,14 @@ are weaknesses, named so that they are not mistaken for margins.
   sit 0.061 ns and 0.051 ns later than it at the slow corner, against
   0.05 ns. The flat insertions of the four instances differ by up to
   0.016 ns with the lead stages before each clock pin (not traced
-  further). Output hold, which failed in
-  release 1.3 (0.101 ns), passes now (0.001 ns at slow, 0.035 ns at fast):
-  the partitions are clocked later, so fewer output pins come
-  within 1.0 ns of failing. A view has one clock-to-output arc, from the
+  further). Output hold passes, with 0.001 ns to spare at slow and
+  0.035 ns at fast. A view has one clock-to-output arc, from the
   longest path. Paths from the top's ports are not compared, since the
   port budgets count from a register that differs between the two
   sessions; flat timing covers them.
 - The stop-request test of `config_traffic` tries each gap of 0 to 4
-  ring cycles between the two writes at one timing only, and release 1.4
-  lost the stop there for gaps of 0, 2 and 3 but not 1 and 4, since that
-  depends on where the writes fall in the transfer round. A stop request
+  ring cycles between the two writes at one timing only, so it does not
+  cover every position of the writes in the transfer round. A stop request
   between lines, a common sol within three cycles of a stop and an error
   while a stop is pending are specified but not tested.
 - Clock gating is open. The top's idle groups (1.3% to 8% of cycles) are
