@@ -17,9 +17,12 @@ set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
-# A partition's abstract carries no antenna values, so nets across its edge
-# are protected by a diode beside each of its inputs and beside each gate
-# that it drives.
+# The metal and gates inside a hardened block are not counted by
+# check_antennas. A partition's abstract carries no antenna values, so nets
+# across its edge are protected by a diode beside each of its inputs and
+# beside each gate that it drives; the SRAMs' inputs get theirs from
+# sram_diodes (see there).
+source $::env(FLOW_DIR)/sram_diodes.tcl
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -50,6 +53,9 @@ foreach macro [$block getInsts] {
 }
 if {$diodes} {
   puts "placed $diodes diodes at partition pins"
+}
+set sram_diodes [sram_diodes $::env(FLOW_GRID_MACROS) sram_diode_]
+if {$diodes || $sram_diodes} {
   global_connect
 }
 
@@ -118,7 +124,7 @@ if {$detours} {
   puts "buffered $detours nets round stacked SRAMs"
   global_connect
 }
-if {$diodes || $detours} {
+if {$diodes || $sram_diodes || $detours} {
   detailed_placement
 }
 
@@ -239,6 +245,8 @@ if {[llength $pixel]} { set_dont_touch $pixel }
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
 if {[llength $pixel]} { unset_dont_touch $pixel }
 global_route -start_incremental
+# SRAM inputs that the repairs took away from their diodes
+sram_diodes $::env(FLOW_GRID_MACROS) sram_diode_
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
