@@ -41,7 +41,7 @@ early: chan-place top-synth
 
 check-floorplan: chan-check
 
-test: model-test check-cases bench bench-chan early check-floorplan fourstate
+test: model-test check-cases bench bench-chan early check-floorplan fourstate check-antenna-probe
 
 .PHONY: fourstate scan-sim flat-timing
 
@@ -120,5 +120,5 @@ signoff: chan-final chan-abstract top-final
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_$$level.txt; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.txt || status=1; \
 	done; \
-	$(MAKE) -k scan-sim scan-random flat-timing fourstate check-physical check-port-skew check-views mutant-proofs || status=1; \
+	$(MAKE) -k scan-sim scan-random flat-timing fourstate check-physical check-port-skew check-views check-antenna mutant-proofs || status=1; \
 	exit $$status
