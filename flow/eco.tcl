@@ -295,9 +295,9 @@ if {$top_level} {
   puts "eco: $buffered SRAM outputs buffered"
 }
 
-# SRAM inputs that the repairs took away from their diodes
-source $::env(FLOW_DIR)/sram_diodes.tcl
-sram_diodes $::env(FLOW_GRID_MACROS) sram_diode_
+# pins and gates that the repairs took away from their diodes
+source $::env(FLOW_DIR)/block_diodes.tcl
+block_diodes $::env(FLOW_GRID_MACROS) pcu_chan
 
 # only new and resized cells move
 set block [ord::get_db_block]

@@ -137,7 +137,7 @@ $($(1)_OUT)/4_cts.inputs: flow/corners.tcl flow/cts.tcl flow/scan_enable.tcl flo
 $($(1)_OUT)/4_cts.odb: $($(1)_OUT)/4_cts.inputs
 	$(call level_env,$(1)) $(OPENROAD) flow/cts.tcl > $($(1)_OUT)/4_cts.log 2>&1 || (tail -20 $($(1)_OUT)/4_cts.log; exit 1)
 
-$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/sram_diodes.tcl flow/band_repeaters.tcl flow/scan_enable.tcl flow/pixel_nets.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
+$($(1)_OUT)/5_route.inputs: flow/corners.tcl flow/route.tcl flow/block_diodes.tcl flow/band_repeaters.tcl flow/scan_enable.tcl flow/pixel_nets.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/4_cts.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
 	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl > $($(1)_OUT)/5_route.log 2>&1 || (tail -20 $($(1)_OUT)/5_route.log; exit 1)
@@ -145,7 +145,7 @@ $($(1)_OUT)/5_route.odb: $($(1)_OUT)/5_route.inputs
 # ECO on the routed database: extraction in a session of its own, repair and
 # incremental routing in the next
 $(1)-eco: $($(1)_OUT)/5_3_eco.odb
-$($(1)_OUT)/5_3_eco.inputs: flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/gate_diodes.tcl flow/sram_diodes.tcl flow/scan_enable.tcl flow/pixel_nets.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) \
+$($(1)_OUT)/5_3_eco.inputs: flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/gate_diodes.tcl flow/block_diodes.tcl flow/scan_enable.tcl flow/pixel_nets.tcl $($(1)_SDC) $($(1)_MACRO_LIBS) \
   $(call fast_libs,$($(1)_MACRO_LIBS)) $($(1)_OUT)/5_route.odb FORCE
 	$$(call stage_inputs,$(1))
 $($(1)_OUT)/5_3_eco.odb: $($(1)_OUT)/5_3_eco.inputs

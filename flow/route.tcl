@@ -17,47 +17,11 @@ set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
-# The metal and gates inside a hardened block are not counted by
-# check_antennas. A partition's abstract carries no antenna values, so nets
-# across its edge are protected by a diode beside each of its inputs and
-# beside each gate that it drives; the SRAMs' inputs get theirs from
-# sram_diodes (see there).
-source $::env(FLOW_DIR)/sram_diodes.tcl
+# Diodes beside the SRAMs' and partitions' pins and the gates that the
+# partitions drive (see block_diodes).
+source $::env(FLOW_DIR)/block_diodes.tcl
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne "pcu_chan"} continue
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    if {[$net isDoNotTouch]} continue
-    if {[$iterm isInputSignal]} {
-      set sites [list [$iterm getBBox]]
-    } else {
-      set sites {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend sites [[$load getInst] getBBox]
-        }
-      }
-    }
-    foreach box $sites {
-      set cell [odb::dbInst_create $block $diode "edge_diode_$diodes"]
-      $cell setLocation [$box xMin] [$box yMin]
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      incr diodes
-    }
-  }
-}
-if {$diodes} {
-  puts "placed $diodes diodes at partition pins"
-}
-set sram_diodes [sram_diodes $::env(FLOW_GRID_MACROS) sram_diode_]
-if {$diodes || $sram_diodes} {
-  global_connect
-}
+set diodes [block_diodes $::env(FLOW_GRID_MACROS) pcu_chan]
 
 # Two SRAMs placed back to back leave no vertical routing between the logic
 # bands on either side, and the global router does not find the way round
@@ -124,7 +88,7 @@ if {$detours} {
   puts "buffered $detours nets round stacked SRAMs"
   global_connect
 }
-if {$diodes || $sram_diodes || $detours} {
+if {$diodes || $detours} {
   detailed_placement
 }
 
@@ -245,8 +209,8 @@ if {[llength $pixel]} { set_dont_touch $pixel }
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
 if {[llength $pixel]} { unset_dont_touch $pixel }
 global_route -start_incremental
-# SRAM inputs that the repairs took away from their diodes
-sram_diodes $::env(FLOW_GRID_MACROS) sram_diode_
+# pins and gates that the repairs took away from their diodes
+block_diodes $::env(FLOW_GRID_MACROS) pcu_chan
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
