@@ -57,6 +57,90 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
+# Slews that the routing stage's repair, on global-route parasitics, left
+# over the limit or near it once routed. At the top an SRAM data input read
+# 0.671 ns at the slow corner against 0.595 ns (u_patch_fifo's high SRAM,
+# A_DIN[8], from an sg13g2_buf_1 300 um away), and a clock leaf of 1,081 um,
+# an sg13g2_buf_2 on which the clock-tree stage had hung an early port
+# register's clock buffer, gave its registers 0.495 ns (294 ps at sign-off's
+# typical corner against 150 ps). The buffer or inverter that drives an SRAM
+# input over sram_input_slew_ns, or a clock net whose register and SRAM
+# clock pins (CLK, A_CLK, B_CLK) see over clock_pin_slew_ns, at the slow corner is sized up one step at a
+# time until the slew is under it or the largest size is reached; the next
+# clock nets read 0.32 ns. This runs before the partition leads and port
+# registers are set, which read the clock arrivals.
+set sram_input_slew_ns 0.45
+set clock_pin_slew_ns 0.4
+set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_inv_8 sg13g2_inv_16}
+# the STA pin of an instance terminal; OpenDB's names already carry the
+# escapes of the bus brackets that get_pins reads
+proc eco_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc eco_worst_slew {net clock} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {$clock && ![string match *CLK [[$iterm getMTerm] getName]]} continue
+    set pin [eco_pin $iterm]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc eco_size_driver {net limit clock next_size} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![dict exists $next_size [[$driver getMaster] getName]]} { return -1 }
+  set steps 0
+  while {[eco_worst_slew $net $clock] > $limit && [dict exists $next_size [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $next_size [[$driver getMaster] getName]]]
+    incr steps
+  }
+  return $steps
+}
+set block [ord::get_db_block]
+set sized 0
+set unsized 0
+set seen {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(FLOW_GRID_MACROS)} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    set pin [eco_pin $iterm]
+    if {$pin eq "" || [get_property $pin slew_max] <= $sram_input_slew_ns} continue
+    dict set seen [$net getName] 1
+    set before [get_property $pin slew_max]
+    set steps [eco_size_driver $net $sram_input_slew_ns 0 $next_size]
+    if {$steps < 0} { incr unsized; continue }
+    incr sized
+    puts [format "eco: %s/%s slew %.3f ns, driver sized up %d steps, now %.3f ns" [$inst getName] [[$iterm getMTerm] getName] \
+      $before $steps [get_property $pin slew_max]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match *CLK [[$iterm getMTerm] getName]]} { incr registers }
+  }
+  if {!$registers} continue
+  set before [eco_worst_slew $net 1]
+  if {$before <= $clock_pin_slew_ns} continue
+  set steps [eco_size_driver $net $clock_pin_slew_ns 1 $next_size]
+  if {$steps < 0} { incr unsized; continue }
+  incr sized
+  puts [format "eco: clock net %s slew %.3f ns, driver sized up %d steps, now %.3f ns" [$net getName] $before $steps \
+    [eco_worst_slew $net 1]]
+}
+puts "eco: $sized slow-slew drivers sized up, $unsized not buffers or inverters"
+
 # Partition clock leads on routed parasitics. The clock-tree stage sets each
 # partition's lead on placement parasitics (0.26 to 0.31 ns at the slow
 # corner in the release 1.4 build), and routed it came out about 0.65 ns:
