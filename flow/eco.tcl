@@ -60,17 +60,19 @@ global_route -start_incremental
 # Slews that the routing stage's repair, on global-route parasitics, left
 # over the limit or near it once routed. At the top an SRAM data input read
 # 0.671 ns at the slow corner against 0.595 ns (u_patch_fifo's high SRAM,
-# A_DIN[8], from an sg13g2_buf_1 300 um away), and a clock leaf of 1,081 um,
-# an sg13g2_buf_2 on which the clock-tree stage had hung an early port
-# register's clock buffer, gave its registers 0.495 ns (294 ps at sign-off's
-# typical corner against 150 ps). The buffer or inverter that drives an SRAM
-# input over sram_input_slew_ns, or a clock net whose register and SRAM
-# clock pins (CLK, A_CLK, B_CLK) see over clock_pin_slew_ns, at the slow corner is sized up one step at a
-# time until the slew is under it or the largest size is reached; the next
-# clock nets read 0.32 ns. This runs before the partition leads and port
-# registers are set, which read the clock arrivals.
+# A_DIN[8], from an sg13g2_buf_1 300 um away), and two clock leaves of
+# group 3 that run about 1,000 um to a port register's clock buffer, which
+# the clock-tree stage hung on them, gave their registers 294 ps and 180 ps
+# of slew at sign-off's typical corner against 150 ps (0.492 ns and 0.310 ns
+# at the slow corner here). The buffer or inverter that drives an SRAM input
+# over sram_input_slew_ns, or a clock net whose register and SRAM clock pins
+# (CLK, A_CLK, B_CLK) see over clock_pin_slew_ns, at the slow corner is sized
+# up one step at a time until the slew is under it or the largest size is
+# reached; sign-off's typical slews ran at 0.57 to 0.6 times these. This
+# runs before the partition leads and port registers are set, which read
+# the clock arrivals.
 set sram_input_slew_ns 0.45
-set clock_pin_slew_ns 0.4
+set clock_pin_slew_ns 0.22
 set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
   sg13g2_inv_8 sg13g2_inv_16}
