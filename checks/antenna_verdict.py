@@ -5,9 +5,10 @@ The deck is the kit's antenna deck with two changes, made at run time by
 checks/antenna.mk: a driver's or diode's diffusion counts only on the
 layers from which the metal already joins it, and no net is judged against
 the with-diode limits. Every marker of the cumulative metal rules (Ant.b)
-carries the cumulative ratio at its layer. Each gate is listed once; a
-ratio up to 10% over the deck's limit (220 against 200) stands and is
-listed, anything above it fails. Any marker of another rule fails. A report that is missing, cannot
+carries the cumulative ratio at its layer. Each gate shape (a cell has one
+for each transistor gate) is listed once; a ratio up to 10% over the
+deck's limit (220 against 200) stands and is listed, anything above it
+fails. Any marker of another rule fails. A report that is missing, cannot
 be parsed, lacks a rule's category or has a marker without its ratio fails.
 """
 import argparse
@@ -80,7 +81,7 @@ def judge(path, level):
             match = POLYGON.match(text)
             if match:
                 where = centre(match.group(1))
-        place = f"gate at ({where[0]:.2f}, {where[1]:.2f})" if where else "gate at an unread place"
+        place = f"gate shape at ({where[0]:.2f}, {where[1]:.2f})" if where else "gate shape at an unread place"
         cell = item.findtext("cell") or "?"
         if category.startswith("Ant.b_"):
             layer = category[len("Ant.b_"):]
@@ -89,7 +90,7 @@ def judge(path, level):
             if tag is None or tag not in values or limit is None:
                 failures.append(f"{category} marker without its ratio or limit, {place} in {cell}")
                 continue
-            # a gate is listed once, at the first layer where it breaks the
+            # a gate shape is listed once, at the first layer where it breaks the
             # rule or, if it never does, the first where it stands
             ratio = values[tag]
             key = (place, cell)
