@@ -487,3 +487,48 @@ partitions.
      - 0
      - 457,369 um2
      - `Release 1.5 <release_1_5.rst>`_
+   * - ``pcu_chan``
+     - release 1.6 build (c4482d0, SRAM diodes), recorded and release sign-off runs: SIGNOFF PASS (28 and 29 passed); make check-antenna passes
+     - +0.441 ns
+     - 0
+     - +0.131 ns (fast, every mode)
+     - 0
+     - 0
+     - 221,954 um2
+     - `Release 1.6 <release_1_6.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.6 build, first top (c4482d0): make check-antenna fails on two partition outputs into hold buffers (246.8 and 271.1 against 200); stopped
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Release 1.6 <release_1_6.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.6 build (6a8485b, partition diodes after each repair), recorded sign-off run: SIGNOFF FAIL (electrical, SRAM input slew 0.671 ns; clocks, 294 ps at typical)
+     - +0.071 ns
+     - 0
+     - +0.023 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 457,570 um2
+     - `Release 1.6 <release_1_6.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.6 build (2b9202a, ECO sizing at 0.4 ns for clock pins), recorded sign-off run: clocks fail (179.8 ps at typical); stopped
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Release 1.6 <release_1_6.rst>`_
+   * - ``fenugreek_pcu``
+     - release 1.6 build (5d5a897), recorded and release sign-off runs: SIGNOFF PASS (30 and 31 passed); make check-antenna passes
+     - +0.036 ns
+     - 0
+     - +0.020 ns (fast, shift and capture)
+     - 0
+     - 0
+     - 457,673 um2
+     - `Release 1.6 <release_1_6.rst>`_
