@@ -6,9 +6,10 @@ beside the SRAMs' inputs, keeps the partitions' diodes beside their pins
 and the gates they drive after each timing repair, and adds an own check
 of the antennas in the GDS with the macros' metal and gates counted. Both
 levels were laid out again. Figures come from the release 1.6 build
-unless a run below is named: a clean checkout built stage by stage on
-this machine at 8 threads: the partition at commit c4482d0, the top at
-commit 6a8485b and its ECO again at commits 2b9202a and 5d5a897. The
+unless a run below is named. It began as an empty build folder on a new
+machine and was built stage by stage at 8 threads: the partition at
+commit c4482d0, the top at commit 6a8485b and its ECO again at commits
+2b9202a and 5d5a897. The
 partition's stages ran again at each of these commits and gave the same
 ECO database byte for byte, so its later stages did not run again.
 
